@@ -1,0 +1,60 @@
+# partition_engine: inter CU/PU partition decision engine, IHP SG13G2, flat.
+# Sign-off limits of the specification. Port budgets of the decision and
+# collocated-motion interfaces differ between the base and ECO revisions,
+# so each revision's configuration gives its own.
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Core clock, functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+# Motion-search clock, functional mode
+[[timing.clock]]
+name = "ms_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
+
+# Scan shift at 25 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "ms_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.30]
+
+# West streams on the motion-search clock
+[[timing.port]]
+name = ["sad_*", "cmd_*"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# Every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Sustained throughput of the workload run
+[[goal]]
+figure = "bench_cycles_per_ctu"
+max = 450
