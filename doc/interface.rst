@@ -70,7 +70,7 @@ Bits          Field
 16j+15:16j    SAD of the 4x4 block in column ``j`` (x = 4j), j = 0..7
 ============  ====================================================
 
-A SAD is at most 4095. Bits 15:12 of each field must be 0 and are ignored.
+A SAD is at most 4095. Bits 15:12 of each field are ignored.
 
 3.2 Command words
 -----------------
@@ -155,8 +155,8 @@ Word  Content
 
 Words 5 and 6 have ``valid`` = 0 where the CTU to the right lies outside the
 picture. When a CTU starts its merge pass, the engine takes groups from the
-collocated buffer until one whose tag equals the CTU's (``ctu_x``, ``ctu_y``,
-``picture``). Groups with another tag are dropped. The CTU waits until its
+collocated buffer until one whose tag bits 23:0 equal the CTU's (``ctu_x``,
+``ctu_y``, ``picture``). Groups with another tag are dropped. The CTU waits until its
 group arrives. The buffer holds two groups.
 
 3.4 Decision words
@@ -218,8 +218,12 @@ Framing of the input streams is kept in the ``ms_clk`` domain and is reset by
 ``ms_rst_n`` only. It counts SAD beats modulo ``8N``, the CTU headers and the
 beat-0s (a CTU number for each stream), and the entries of the current group.
 
-A CTU is complete in the core when its ``8N`` SAD beats, its header and its
-``N`` entries have all been taken from the two FIFOs. The effect of each reset
+The k-th block of ``8N`` SAD beats and the k-th complete command group since
+the last reset form one CTU. A CTU is complete in the core when its ``8N`` SAD
+beats, its header and its ``N`` entries have all been taken from the two
+FIFOs. A CTU whose header arrives with no configuration in force since the
+core's reset is discarded. It takes no collocated group and is not counted
+by the chaining rule. The effect of each reset
 is stated in the table below.
 
 ==================  =========================================================

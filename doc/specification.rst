@@ -170,7 +170,7 @@ Phase 4 walks the coded CUs of the chosen tree in z-order and builds each
 list again, now with the neighbours inside the CTU taken from the CUs already
 walked. A merge or skip CU keeps its motion and takes the lowest index in this
 list that holds it. Where the list does not hold it, the CU is recoded as
-AMVP 2Nx2N with the same motion. Costs and the tree are not changed by this
+AMVP 2Nx2N with the same motion and merge index 0. Costs and the tree are not changed by this
 step.
 
 4.4 Chaining

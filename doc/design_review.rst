@@ -1,0 +1,74 @@
+==============================================================================
+design_review.rst -- faults found in the plan and their cover
+==============================================================================
+
+1 Review
+========
+
+The plan was reviewed against the requirements before design work, by
+readers who had no part in it. Each fault below was shown with a failing
+case. A second set of cases (R2-1 to R2-5) came from a later reading of the
+plan. The table gives the case, its severity, the fix or the reason for none,
+and the test or run that covers it. Runs are the testbench runs of
+``design.json`` (``test=...``) and the flow's own checks.
+
+2 Findings
+==========
+
+The findings of the first review are listed below.
+
+=====  ========================================  ========  ==========================================  ==========================================
+Item   Failing case                              Severity  Fix                                         Cover
+=====  ========================================  ========  ==========================================  ==========================================
+DR-1   Merge index taken on the same-depth       high      Phase 4 walks the coded CUs and builds      Directed CTU in case ``directed``; list
+       hypothesis decodes to other motion when             each list again from the final motion;      rebuild checker on every run
+       the tree mixes depths                               recode to AMVP 2Nx2N where absent
+DR-2   Bottom-right temporal position in the     high      Six collocated words per CTU, scaled to     Directed CTU (CU16 1 takes word 6);
+       CTU to the right never delivered; no                reference 0 by the fabric                   right picture edge in case ``edges``
+       scaling field
+DR-3   All five list entries matched inside      high      Canonical indices inside the CTU; only the  Assertion in the merge unit (7 cycles
+       the slot; decision at edge 9                        entry from CU i-1 on the loop               per CU); ``FIGURE cycles_per_ctu``
+DR-4   Configuration for the next picture        high      Configuration latched with each header,     Run ``test=configs``
+       applied to CTUs still in the pipeline               travels with the CTU to phase 4
+DR-5   A two-PU CU needs 67 bits                 medium    One word per PU, header marks words         Directed CTU with every CU8 at 2NxN
+                                                           and CUs
+DR-6   Registered ``dec_ready`` sends a word     high      ``dec_ready`` drives the load enable        Run ``test=backpressure``, exactly-once
+       twice                                               through logic                               scoreboard on every run
+DR-7   Motion line above-left overwritten        high      Entry 8c-1 passed in a register; phase 4    Run ``test=paced`` (490 cycles per CTU,
+       when input is slow                                  never waits for the next CTU                three rows, input ends)
+DR-8   Core reset alone shifts the SAD stream    high      Framing in the ``ms_clk`` domain; realign   Run ``test=core_reset`` (swept beat
+                                                           to the first CTU after the release          offsets)
+DR-9   Reset race passes a stale FIFO word       high      Both FIFO sides cleared, each released by   Run ``test=ms_reset`` (last ten beats,
+                                                           its own synchronizer                        random phase); crossings check
+DR-10  Motion-search reset keeps a CTU           high      A CTU is complete only with beats, header   Run ``test=ms_reset`` (SADs ahead of
+       without its commands                                and entries; incomplete ones discarded      commands and the reverse)
+DR-11  Channel between bank columns closed       medium    Channel of at least 160 um held by a soft   Floorplan check; global route overflow
+                                                           blockage                                    in the channel
+DR-12  Hold into the SRAM inputs                 medium    Delay cells budgeted in a 15 um strip       Hold at both corners after the tree
+                                                           along each pin edge
+DR-13  Clock insertion delay over the die        medium    ``clk`` near the middle of the south edge,  Clock script: latency per domain
+                                                           trunk built by script
+DR-14  Locked limits looser than the             medium    None: the cells figure is a ceiling; the    Cell count in every synthesis record;
+       requirements                                        budgets are in each revision's              clock script in CI
+                                                           configuration
+=====  ========================================  ========  ==========================================  ==========================================
+
+3 Second reading
+================
+
+The cases of the second reading are listed below.
+
+=====  ========================================  ========  ==========================================  ==========================================
+Item   Failing case                              Severity  Fix                                         Cover
+=====  ========================================  ========  ==========================================  ==========================================
+R2-1   Receiver that waits for ``dec_valid``     high      Load enable ``dec_ready | ~dec_valid``      Run ``test=stalls`` with a receiver that
+       before raising ``dec_ready`` hangs                                                              raises ready after valid
+R2-2   A reset of one domain clears flops that   high      The other domain's reset is synchronized    Runs ``test=core_reset``,
+       the other domain samples                            and applied as a synchronous clear          ``test=ms_reset``; crossings check
+R2-3   Collocated stream cannot realign after    high      Seven-word group with a tag (position and   Runs ``test=ms_reset``,
+       a reset discards CTUs                               picture); groups with another tag dropped   ``test=core_reset``
+R2-4   Partial bottom CTU row of a 1080-line     high      Picture height in the configuration;        Case ``edges`` (height8 mod 4 = 1, 2, 3)
+       picture coded as full CTUs                          forced splits, outside CUs not coded
+R2-5   Configuration sent after a core reset is  medium    Configuration packets are never dropped     Run ``test=core_reset`` (packet right
+       dropped by the realignment                          by the realignment                          before the first accepted CTU)
+=====  ========================================  ========  ==========================================  ==========================================
