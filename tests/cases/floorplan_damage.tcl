@@ -1,0 +1,21 @@
+#------------------------------------------------------------------------------
+# floorplan_damage.tcl
+# Faults that the floorplan check must report
+#------------------------------------------------------------------------------
+
+# Bank 2 turned to face its pins down, into the column strip store
+set bank [macro_instance u_grid_bank2]
+$bank setPlacementStatus PLACED
+$bank setOrient R0
+$bank setPlacementStatus FIRM
+
+# One standard cell moved into the keep-out
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        $inst setLocation 20000 20000
+        break
+    }
+}
+
+# Signals allowed onto TopMetal1
+set signal_layers Metal1-TopMetal1
