@@ -1,0 +1,18 @@
+// ----------------------------------------------------------------------------
+// clock_gate.v -- integrated clock gate from the kit cell
+// ----------------------------------------------------------------------------
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
