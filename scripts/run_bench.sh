@@ -20,7 +20,7 @@ RUNS=(
   "+test=core_reset +case=configs +seed=6"
   "+test=ms_reset +case=workload +seed=7"
   "+test=both_resets +case=edges +seed=8"
-  "+test=backpressure +case=workload +seed=9"
+  "+test=backpressure +case=long +seed=9"
   "+test=directed +case=directed +seed=10"
   "+test=stalls +case=edges +seed=11"
 )
@@ -52,7 +52,7 @@ for plusargs in "${RUNS[@]}"; do
   # shellcheck disable=SC2086
   timeout 120 "$BUILD_DIR/obj/partition_engine_tb" $plusargs "+period_ns=$PERIOD_NS" > "$log" 2>&1
   status=$?
-  ms=$(( ($(date +%s%N) - start) / 1000000 ))
+  elapsed_ms=$(( ($(date +%s%N) - start) / 1000000 ))
 
   # Verilator's own closing lines start with "- "
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
@@ -65,13 +65,13 @@ for plusargs in "${RUNS[@]}"; do
     failed=$((failed + 1))
   fi
   figure=$(grep '^FIGURE' "$log" | head -1)
-  printf '%-4s %4d.%01d s  %-45s %s\n' "$verdict" $((ms / 1000)) $((ms % 1000 / 100)) "$name" "$figure"
+  printf '%-4s %4d.%01d s  %-45s %s\n' "$verdict" $((elapsed_ms / 1000)) $((elapsed_ms % 1000 / 100)) "$name" "$figure"
   if [ $verdict = FAIL ]; then
     grep -m 5 'ERROR\|MISMATCH\|BENCH FAIL\|%Error\|%Fatal' "$log" | sed 's/^/      /'
   fi
 done
-ms=$(( ($(date +%s%N) - start_all) / 1000000 ))
-printf 'bench: %d runs in %d.%01d s\n' "${#RUNS[@]}" $((ms / 1000)) $((ms % 1000 / 100))
+elapsed_ms=$(( ($(date +%s%N) - start_all) / 1000000 ))
+printf 'bench: %d runs in %d.%01d s\n' "${#RUNS[@]}" $((elapsed_ms / 1000)) $((elapsed_ms % 1000 / 100))
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
