@@ -1104,7 +1104,7 @@ def check_properties(name, stream, results):
 def main():
     parser = argparse.ArgumentParser(description="Generate the partition engine test cases.")
     parser.add_argument("--out", default="tests/cases", help="output folder")
-    parser.add_argument("--n", type=int, default=16, help="candidates per CTU (12 to 20)")
+    parser.add_argument("--n", type=int, default=12, help="candidates per CTU (12 to 20)")
     parser.add_argument("--case", action="append", choices=sorted(CASES),
                         help="generate only this case (repeatable)")
     arguments = parser.parse_args()

@@ -2,7 +2,7 @@
 // partition_engine.v -- inter CU/PU partition decision engine
 // ----------------------------------------------------------------------------
 module partition_engine #(
-    parameter CANDIDATES = 16
+    parameter CANDIDATES = 12
 ) (
     input  wire         clk,
     input  wire         rst_n,
