@@ -281,8 +281,8 @@ Motion-line port             The read at the start of a CTU and the
                              write-back after phase 4 share one port. The
                              write-back has priority and the read waits. The
                              addresses never overlap (CTU c reads entries
-                             8c to 8c+8 and CTU c-1 writes 8c-8 to 8c-1), so
-                             the order is free.
+                             8c+1 to 8c+8 and CTU c-1 writes 8c-8 to 8c-1),
+                             so the order is free. No list uses entry 8c.
 Candidate table and shadow   The shadow is loaded while the active table
                              serves phases 1 to 3. The swap happens when
                              phase 1 of the next CTU starts.

@@ -246,3 +246,117 @@ Edge  Step
 6     Best of that and the CU's AMVP choice
 7     Final motion of CU i registered
 ====  ==============================================================
+
+6 Clocks, resets and modes
+==========================
+
+The block has two clocks, asynchronous to each other. The names below are
+the SDC names in every mode.
+
+========  ========  ==========  ==========  =====================
+Clock     Port      Function    Shift       Uncertainty (setup,
+                                            hold)
+========  ========  ==========  ==========  =====================
+clk       clk       8.333 ns    40 ns       250 ps, 50 ps
+ms_clk    ms_clk    10.0 ns     40 ns       300 ps, 50 ps
+========  ========  ==========  ==========  =====================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 by case analysis, and in ``func`` both are 0. Timing is
+closed at the slow corner (1.08 V, 125 C) for setup and at the slow and fast
+corners for hold, with 5% OCV derates on cells and nets. Each clock tree has a
+skew within 0.6 ns and an insertion delay of at most 2.7 ns, macro clock pins
+included. Resets are described in the interface document (Partition engine
+interface, section 4).
+
+The only paths between the clocks are the two FIFOs' Gray pointers, their
+storage words and the two reset crossings. Each is bounded by
+``set_max_delay`` of the shorter period with ``-ignore_clock_latency`` and
+has no hold check. A FIFO word is read only after its write pointer has
+passed the two-flop synchronizer, so the same bound holds the word.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a 1.4:1 rectangle, wider than tall, at 53% utilization.
+Utilization is the synthesized standard-cell area, with every flop counted at
+the area of its scan twin, plus the macro area, over the core area less the
+keep-out. The keep-out is a square at the south-west corner, one fifth of the
+die width on a side. The floorplan script finds the height by bisection and
+snaps it to whole rows (3.78 um) and sites (0.48 um). The core margins are
+10.08 um and 11.34 um.
+
+The figures of the synthesis at ``CANDIDATES`` = 12 are given below.
+
+=============================================  ===============
+Quantity                                       Value
+=============================================  ===============
+Standard-cell area with scan flops             1,017,759 um2
+Macro area (nine SRAMs)                        812,681 um2
+Core area less keep-out at 53%                 3,453,661 um2
+Die                                            2291.5 x 1636.7 um
+Keep-out side                                  458.4 um
+=============================================  ===============
+
+7.2 Macros
+----------
+
+Macro pins are on one long edge in Metal2, and signals cross a macro only on
+Metal5, so each macro's pin edge faces open logic. The placement follows the
+data flow from west to east.
+
+=======================  ======  ===============================================
+Macro                    Orient  Place
+=======================  ======  ===============================================
+Grid banks 0, 1          R0      North edge, pins down, left and right of the
+                                 bank channel
+Grid banks 2, 3          MX      Below banks 0 and 1 with a 260 um lane band
+                                 between, pins up
+Column strip store       R0      Under bank 2, east edge in line with it
+Merge-cost table         R0      Under bank 3
+Motion line              R0      North edge, east of bank 1
+Row strip store          MX      South edge, east of the keep-out, pins up
+Decision queue           MX      South edge, east of the ``clk`` gap, pins up
+=======================  ======  ===============================================
+
+The channel between the bank columns is 170 um (at least 160 um), held free
+by a soft blockage, because about 380 nets leave the lane band southward and
+Metal5 over the macros runs horizontally. A strip 15 um deep along each pin
+edge is kept at half density for the read-capture flops and the hold buffers,
+because the SRAM inputs need about 1 ns of hold at the slow corner. The upper
+third of the east edge holds no macro and no pin, for the ECO revision's
+``col_`` pins.
+
+7.3 Pins
+--------
+
+Pins use Metal3 on the east and west edges and Metal4 on the north and south
+edges, at a pitch of 1.68 um. ``sad_`` lies on the west edge beside the lane
+band and ``cmd_`` below the macros, above the keep-out. ``dec_`` lies on the
+east edge below the upper third. ``col_`` lies on the north edge within
+250 um of the north-east corner. ``clk`` enters in the gap between the two
+south macros, and the scan ports lie on the south edge east of the keep-out.
+
+8 Power grid
+============
+
+The grid uses Metal1 rails, Metal5 straps along the rows and TopMetal1
+straps across them. Block supply pins are on TopMetal1, and TopMetal2 is
+left to the top level. Metal5 straps cross each SRAM's Metal4 supply pins
+(VDD!, VDDARRAY!, VSS!) at a 20.16 um pitch in a macro grid. The keep-out
+holds no strap. Static IR drop is at most 2% per rail, fed at the TopMetal1
+pins. The top level must budget its own drop on top of this one.
+
+9 Scan and clock gating
+=======================
+
+Every flop is a scan flop, swapped in after the floorplan. Eight chains are
+stitched by location after global placement, six in the ``clk`` domain and
+two in the ``ms_clk`` domain, each within one domain and balanced within 10%
+of its domain's mean. No chain ends on a synchronizer's first stage.
+``scan_en`` has its own buffer tree. Register banks with an enable are gated
+by the scan-enabled cell sg13g2_slgcp_1 behind the ``clock_gate`` wrapper,
+with its test enable on ``scan_en``.
