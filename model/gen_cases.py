@@ -1039,6 +1039,109 @@ def shows_extremes(results):
             and all(motion in motions for motion in EXTREME_MOTIONS))
 
 
+# Merge index 4 where bit 1 of lambda weighs in its rate
+LAST_ZERO = (0, 0, 4)
+
+
+def build_last_index(n, picture, texture, lambda_):
+    config = Config(lambda_, 4, 4, 5)
+    words = [invalid_word()] * 4
+    scene = painted_scene(config, picture, 0xDB, lambda x4, y4: LAST_ZERO, lambda x4, y4: texture,
+                          region_words(words))
+    rng = random.Random(picture)
+    candidates = filled_candidates(rng, [LAST_ZERO, (0, 0, 0), (0, 0, 2), (6, -4, 1)], n, 5)
+    return [build_ctu(rng, scene, 0, 0, n, candidates=candidates, amvp=(0, 0))]
+
+
+def last_index_trials(n, picture):
+    for lambda_ in (30, 22, 46, 14):
+        for step in range(1, 10):
+            yield dict(n=n, picture=picture, texture=0.05 * step, lambda_=lambda_)
+
+
+def shows_last_index(results):
+    result = results[0]
+    if len(result.coded) != 1 or result.coded[0].cu != model.CU32:
+        return False
+    decision = result.coded[0]
+    return (decision.mode != MODE_AMVP and decision.merge_index == 4
+            and result.ctu.config.lambda_ & 2 != 0)
+
+
+# CU8 9 without a temporal candidate merges a zero candidate past reference 0
+def build_cu8_zero(n, picture, texture, lambda_):
+    config = Config(lambda_, 4, 4, 2)
+    moving = (20, 10, 0)
+    still = (0, 0, 1)
+
+    def motion(x4, y4):
+        return still if (x4 & ~1, y4 & ~1) == (2, 4) else moving
+
+    words = [invalid_word()] * 4
+    scene = painted_scene(config, picture, 0xDC, motion, lambda x4, y4: texture, region_words(words))
+    rng = random.Random(picture)
+    candidates = filled_candidates(rng, [moving, still, (0, 0, 0)], n, 2)
+    return [build_ctu(rng, scene, 0, 0, n, candidates=candidates, amvp=moving[:2])]
+
+
+def cu8_zero_trials(n, picture):
+    for lambda_ in (20, 30, 12):
+        for step in range(3, 11):
+            yield dict(n=n, picture=picture, texture=0.1 * step, lambda_=lambda_)
+
+
+def shows_cu8_zero(results):
+    decision = coded_in(results[0], model.SIZE_CU8, 9)
+    if decision is None or decision.mode == MODE_AMVP:
+        return False
+    (motion, source), built = chosen_entry(decision)
+    return built["temporal"] is None and source.startswith("Z") and motion[2] != 0
+
+
+# Above-right entry past the right edge of a narrower picture
+def build_narrow(n, picture, texture, lambda_):
+    moving = (16, 4, 0)
+    stale = (-40, 24, 0)
+    wide = Config(lambda_, 8, 4, 1)
+    narrow = Config(lambda_, 4, 8, 1)
+    words = [invalid_word()] * 8
+    first = painted_scene(wide, picture, 0xDD, lambda x4, y4: stale if x4 >= 8 else moving,
+                          lambda x4, y4: texture, region_words(words))
+
+    def motion(x4, y4):
+        return stale if x4 >= 4 and 8 <= y4 < 12 else moving
+
+    second = painted_scene(narrow, picture + 1, 0xDE, motion, lambda x4, y4: texture,
+                           {(rx, ry): invalid_word() for rx in range(2) for ry in range(4)})
+    rng = random.Random(picture)
+    candidates = filled_candidates(rng, [moving, stale, (0, 0, 0)], n, 1)
+    ctus = [build_ctu(rng, first, ctu_x, 0, n, candidates=candidates, amvp=moving[:2])
+            for ctu_x in range(2)]
+    ctus += [build_ctu(rng, second, 0, ctu_y, n, candidates=candidates, amvp=moving[:2])
+             for ctu_y in range(2)]
+    return ctus
+
+
+def narrow_trials(n, picture):
+    for lambda_ in (24, 16, 40):
+        for step in range(3, 11):
+            yield dict(n=n, picture=picture, texture=0.1 * step, lambda_=lambda_)
+
+
+def shows_stale_right_entry(results):
+    # The entry right of the picture holds a valid motion of the wider
+    # picture, and the CTU decides otherwise when B0 is taken from it.
+    result = results[-1]
+    ctu, context = result.ctu, result.context
+    config = ctu.config
+    if not context.chained or ctu.ctu_y == 0 or ctu.ctu_x != config.row_ctus - 1:
+        return False
+    if config.width8 % 4 != 0 or context.above[9] is None:
+        return False
+    wider = dataclasses.replace(ctu, config=dataclasses.replace(config, width8=config.width8 + 4))
+    return model.decide_ctu(wider, context).words != result.words
+
+
 def case_directed(n):
     rng = random.Random(0xD1EC)
     stream = CaseStream(rng, n)
@@ -1066,11 +1169,18 @@ def case_directed(n):
          [("every CU32 partition", shows_cu32_parts)]),
         (sweep_trials(n, 110, model.SIZE_CU16), build_sweep,
          [("every CU16 partition", shows_cu16_parts)]),
+        (last_index_trials(n, 111), build_last_index,
+         [("CU32 merges at index 4 with bit 1 of lambda set", shows_last_index)]),
+        (cu8_zero_trials(n, 112), build_cu8_zero,
+         [("CU8 9 with no temporal candidate takes a zero candidate of reference 1", shows_cu8_zero)]),
+        (narrow_trials(n, 113), build_narrow,
+         [("stale above-right entry past a narrower picture's edge", shows_stale_right_entry)]),
     ]
     for trials, build, checks in plans:
         ctus = search(trials, build, checks)
-        stream.config(ctus[0].config)
-        for ctu in ctus:
+        for index, ctu in enumerate(ctus):
+            if index == 0 or ctu.config != ctus[index - 1].config:
+                stream.config(ctu.config)
             stream.add(ctu)
         stream.checks.append((len(ctus), checks))
     return stream

@@ -32,11 +32,16 @@ module partition_engine_tb;
   logic [7:0]   scan_in   = '0;
   logic [7:0]   scan_out;
 
+  // Reset pulses under test_mode reach the pins alone, so the stream models
+  // and the scoreboard carry on as if nothing happened.
+  logic         test_rst_n    = 1'b1;
+  logic         test_ms_rst_n = 1'b1;
+
   partition_engine dut (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n & test_rst_n),
     .ms_clk    (ms_clk),
-    .ms_rst_n  (ms_rst_n),
+    .ms_rst_n  (ms_rst_n & test_ms_rst_n),
     .sad_valid (sad_valid),
     .sad_ready (sad_ready),
     .sad_data  (sad_data),
@@ -207,6 +212,7 @@ module partition_engine_tb;
   int          sad_done_pos   = 0;
   int          ms_resets      = 0;
   int          core_resets    = 0;
+  int          test_resets    = 0;
   int          ms_edges       = 0;
   int          core_resets_seen_ms = 0;
   int          rst_low_edges  = 0;
@@ -739,6 +745,25 @@ module partition_engine_tb;
     reset_end = $realtime;
   endtask
 
+  // test_mode holds the internal resets off, so the engine must not notice
+  task automatic test_mode_reset(bit core, bit ms);
+    avoid_edges();
+    test_mode = 1'b1;
+    wait_clk(2);
+    wait_ms(2);
+    avoid_edges();
+    test_rst_n    = !core;
+    test_ms_rst_n = !ms;
+    test_resets++;
+    hold_reset(10, 1'b0);
+    test_rst_n    = 1'b1;
+    test_ms_rst_n = 1'b1;
+
+    // both synchronizers must be out of reset before test_mode falls
+    hold_reset(4, 1'b0);
+    test_mode = 1'b0;
+  endtask
+
   task automatic both_resets(int edges, bit exact);
     int clk_start, ms_start;
     avoid_edges();
@@ -868,9 +893,15 @@ module partition_engine_tb;
     wait_input_end();
   endtask
 
+  // paced input, with rst_n, ms_rst_n and both pulsed under test_mode
   task automatic run_long();
     pace_ns     = 490.0 * clk_ns;
     pace_origin = $realtime;
+    for (int i = 0; i < 3; i++) begin
+      wait_beat(sad_ctu + 2, random_range(0, beats - 1));
+      random_phase(ms_clk_ns);
+      test_mode_reset(i != 1, i != 0);
+    end
     wait_input_end();
   endtask
 
@@ -1043,8 +1074,8 @@ module partition_engine_tb;
     finishing = 1'b1;
     $display("SUMMARY test=%s case=%s seed=%0d: %0d of %0d CTUs emitted, %0d lost to resets, %0d record sets cut",
              test_name, case_name, seed, emitted_ctus, total_ctus, lost_ctus, cut_sets);
-    $display("SUMMARY transfers: sad %0d, cmd %0d, col %0d, dec %0d; resets: rst_n %0d, ms_rst_n %0d",
-             sad_transfers, cmd_transfers, col_transfers, dec_transfers, core_resets, ms_resets);
+    $display("SUMMARY transfers: sad %0d, cmd %0d, col %0d, dec %0d; resets: rst_n %0d, ms_rst_n %0d, under test_mode %0d",
+             sad_transfers, cmd_transfers, col_transfers, dec_transfers, core_resets, ms_resets, test_resets);
     $display("SUMMARY merge check: %0d CTUs, %0d merge or skip CUs, %0d errors",
              checker_ctus, checker_merge_cus, checker_errors);
     if (test_name == "workload") begin
