@@ -6,6 +6,7 @@
 SYNTH_TOOL   ?= gatesyn
 LAYOUT_TOOL  ?= laypnr
 VIEW_TOOL    ?= openroad
+STREAM_TOOL  ?= klayout
 
 # ---- Sessions ---------------------------------------------------------------
 
@@ -30,3 +31,7 @@ run_layout = $(layout_session) $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 
 # $(call run_view,SCRIPT,LOG)
 run_view = $(view_session) $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+
+# $(call run_stream,SCRIPT,LOG)
+# The stream script is plain Tcl, and starts the layout viewer on the merge.
+run_stream = STREAM_TOOL=$(STREAM_TOOL) tclsh $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }

@@ -1,0 +1,151 @@
+#------------------------------------------------------------------------------
+# checks.mk
+# Equivalence, scan shift, reset and cell checks, and CI
+#------------------------------------------------------------------------------
+
+SIM_TOOL            ?= poppy
+
+SIGNOFF_CONFIG      := signoff/partition_engine.toml
+EQUIV_DIR           := $(BUILD_DIR)/equiv
+NETLIST_DIR         := $(BUILD_DIR)/netlist
+SCAN_DIR            := $(BUILD_DIR)/scan-sim
+SCAN_FAULT_DIR      := $(BUILD_DIR)/scan-sim-fault
+XCHECK_DIR          := $(BUILD_DIR)/xcheck
+XCHECK_FAULT_DIR    := $(BUILD_DIR)/xcheck-fault
+
+PLACE_NETLIST       := $(NETLIST_DIR)/place.v
+FUNCTIONAL_NETLIST  := $(NETLIST_DIR)/place_functional.v
+STAGES_NETLIST      := $(EQUIV_DIR)/stages/synth.v
+
+.PHONY: equiv equiv-place scan-sim scan-sim-fault xcheck xcheck-fault cells \
+        model-tests signoff-function ci
+
+# ---- Placed netlist ---------------------------------------------------------
+
+$(PLACE_NETLIST) $(FUNCTIONAL_NETLIST) &: $(PLACE_DB) scripts/write_netlist.tcl
+	@mkdir -p $(NETLIST_DIR)
+	NETLIST_DB=$(PLACE_DB) NETLIST_DIR=$(NETLIST_DIR) \
+	    $(call run_layout,scripts/write_netlist.tcl,$(NETLIST_DIR)/write.log)
+
+# ---- Equivalence ------------------------------------------------------------
+
+# The flow's synthesis keeps no stages, which eqcheck needs on this design, so
+# a second run writes them and must give the same netlist byte for byte.
+$(STAGES_NETLIST): $(NETLIST) tools/equiv_stages.tcl
+	@rm -rf $(EQUIV_DIR)/stages
+	@mkdir -p $(EQUIV_DIR)/stages
+	STAGES_DIR=$(EQUIV_DIR)/stages/stages SYNTH_OUTPUT_DIR=$(EQUIV_DIR)/stages \
+	    SYNTH_FILE_LIST=$(SYNTH_DIR)/files.f \
+	    $(SYNTH_TOOL) tools/equiv_stages.tcl > $(EQUIV_DIR)/stages/synth.log 2>&1 \
+	    || { tail -n 20 $(EQUIV_DIR)/stages/synth.log; rm -f $@; exit 1; }
+	@cmp -s $@ $(NETLIST) || { echo "the run with stages gave another netlist than $(NETLIST)"; \
+	    rm -f $@; exit 1; }
+
+equiv_run = EQUIV_FILE_LIST=$(SYNTH_DIR)/files.f EQUIV_STAGES=$(EQUIV_DIR)/stages/stages \
+    tclsh tools/equiv.tcl
+
+equiv: $(NETLIST) $(STAGES_NETLIST) tools/equiv.tcl
+	$(equiv_run) synth $(NETLIST)
+
+# The placed design is compared in function, with scan_en and test_mode at 0
+# and scan_out taken off both sides.
+equiv-place: $(FUNCTIONAL_NETLIST) $(STAGES_NETLIST) tools/equiv.tcl
+	$(equiv_run) place $(FUNCTIONAL_NETLIST) scan
+
+# ---- Scan shift -------------------------------------------------------------
+
+scan_sim = python3 scripts/scan_sim.py --stitch-report $(PLACE_DIR)/place.log --threads $(THREADS)
+
+scan-sim: $(PLACE_NETLIST)
+	$(scan_sim) --netlist $(PLACE_NETLIST) --work $(SCAN_DIR)
+
+# The simulation must fail a netlist whose chains cross at two flops.
+scan-sim-fault: $(PLACE_DB)
+	@rm -rf $(SCAN_FAULT_DIR)
+	@mkdir -p $(SCAN_FAULT_DIR)
+	NETLIST_DB=$(PLACE_DB) NETLIST_DIR=$(SCAN_FAULT_DIR) NETLIST_DAMAGE=tests/cases/scan_chain_damage.tcl \
+	    $(call run_layout,scripts/write_netlist.tcl,$(SCAN_FAULT_DIR)/write.log)
+	@grep '^scan damage' $(SCAN_FAULT_DIR)/write.log
+	@if $(scan_sim) --netlist $(SCAN_FAULT_DIR)/place.v --work $(SCAN_FAULT_DIR)/sim \
+	    > $(SCAN_FAULT_DIR)/scan_sim.log 2>&1; then \
+	    echo "the scan shift passed a netlist with two chain bits swapped"; exit 1; fi
+	@grep -q '^chain [0-9]*: expected' $(SCAN_FAULT_DIR)/scan_sim.log \
+	    || { tail -n 20 $(SCAN_FAULT_DIR)/scan_sim.log; echo "the scan shift did not run"; exit 1; }
+	@grep '^chain [0-9]*: expected' $(SCAN_FAULT_DIR)/scan_sim.log
+	@echo "the scan shift failed the damaged netlist as expected"
+
+# ---- Reset from power-up ----------------------------------------------------
+
+KIT_DIR             := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MACROS         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
+KIT_MODELS          := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(macro).v) \
+                       $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                       $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                       $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                       $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# $(call run_xcheck,FOLDER,RTL)
+run_xcheck = mkdir -p $(1) \
+    && printf '%s\n' $(2) $(KIT_MODELS) scripts/xcheck_tb.sv > $(1)/files.f \
+    && $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1)/files.f --top xcheck_tb --seed 1 \
+       > $(1)/sim.log 2>&1
+
+no_macros = $(if $(SRAM_MACROS),,$(error design.json names no SRAM macros))
+
+xcheck: $(RTL_FILES) scripts/xcheck_tb.sv
+	$(no_macros)
+	$(call run_xcheck,$(XCHECK_DIR),$(RTL_FILES)) || { tail -n 20 $(XCHECK_DIR)/sim.log; exit 1; }
+	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log || { tail -n 20 $(XCHECK_DIR)/sim.log; exit 1; }
+	@grep '^XCHECK' $(XCHECK_DIR)/sim.log
+
+# The simulation must fail a copy of the RTL in which dec_valid has no reset.
+xcheck-fault: $(RTL_FILES) scripts/xcheck_tb.sv tests/cases/xcheck_unreset.patch
+	$(no_macros)
+	@rm -rf $(XCHECK_FAULT_DIR)
+	@mkdir -p $(XCHECK_FAULT_DIR)/copy
+	@cp --parents $(RTL_FILES) $(XCHECK_FAULT_DIR)/copy
+	patch -p1 --forward --no-backup-if-mismatch -d $(XCHECK_FAULT_DIR)/copy < tests/cases/xcheck_unreset.patch
+	@if $(call run_xcheck,$(XCHECK_FAULT_DIR),$(addprefix $(XCHECK_FAULT_DIR)/copy/,$(RTL_FILES))); then \
+	    echo "the reset check passed RTL with dec_valid unreset"; exit 1; fi
+	@grep -q 'dec_valid=[xz]' $(XCHECK_FAULT_DIR)/sim.log \
+	    || { tail -n 20 $(XCHECK_FAULT_DIR)/sim.log; echo "the reset check failed, but not on dec_valid"; exit 1; }
+	@grep -m 3 'dec_valid=[xz]' $(XCHECK_FAULT_DIR)/sim.log
+	@grep '^XCHECK' $(XCHECK_FAULT_DIR)/sim.log
+	@echo "the reset check failed the unreset copy as expected"
+
+# ---- Cell count -------------------------------------------------------------
+
+cells: $(NETLIST)
+	python3 scripts/check_cells.py $(NETLIST)
+
+# ---- CI ---------------------------------------------------------------------
+
+model-tests:
+	python3 -m pytest -q tests
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD_DIR)/signoff/function
+
+CI_STEPS := model-tests signoff-function place check-floorplan check-floorplan-fault \
+            equiv equiv-place early scan-sim scan-sim-fault xcheck xcheck-fault cells
+
+# Every step runs, even after a failure, so that one run shows all that
+# fails. A step that can't run or passes its time limit counts as failed.
+CI_STEP_LIMIT ?= 2400
+
+ci:
+	@mkdir -p $(BUILD_DIR)/ci
+	@passed=0; failed=0; : > $(BUILD_DIR)/ci/steps.txt; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    start=$$(date +%s); \
+	    if timeout $(CI_STEP_LIMIT) $(MAKE) --no-print-directory $$step; then \
+	        verdict=PASS; passed=$$((passed + 1)); \
+	    else \
+	        verdict=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%-4s %6d s  %s\n' $$verdict $$(( $$(date +%s) - start )) $$step >> $(BUILD_DIR)/ci/steps.txt; \
+	done; \
+	echo "==== summary"; cat $(BUILD_DIR)/ci/steps.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
