@@ -1,6 +1,6 @@
 #------------------------------------------------------------------------------
 # Makefile
-# Build of partition_engine from RTL to placement
+# Build of partition_engine from RTL to hand-off views and sign-off
 #------------------------------------------------------------------------------
 
 THREADS    ?= 4
@@ -14,12 +14,24 @@ export THREADS BUILD_DIR
 SYNTH_DIR      := $(BUILD_DIR)/synth
 FLOORPLAN_DIR  := $(BUILD_DIR)/floorplan
 PLACE_DIR      := $(BUILD_DIR)/place
+CTS_DIR        := $(BUILD_DIR)/cts
+ROUTE_DIR      := $(BUILD_DIR)/route
+VIEWS_DIR      := $(BUILD_DIR)/views
+FINAL_DIR      := $(BUILD_DIR)/final
 CHECK_DIR      := $(BUILD_DIR)/check
 
 NETLIST        := $(SYNTH_DIR)/synth.v
 FLOORPLAN_DB   := $(FLOORPLAN_DIR)/floorplan.odb
 PLACE_DB       := $(PLACE_DIR)/place.odb
 PLACE_DEF      := $(PLACE_DIR)/place.def
+CTS_DB         := $(CTS_DIR)/cts.odb
+ROUTE_DB       := $(ROUTE_DIR)/route.odb
+ROUTE_DEF      := $(ROUTE_DIR)/route.def
+VIEWS          := $(VIEWS_DIR)/partition_engine.v
+MODELS         := $(foreach corner,slow typical fast,$(VIEWS_DIR)/partition_engine_$(corner).lib)
+TIMING         := $(foreach mode,func shift,$(VIEWS_DIR)/timing_$(mode)/summary.rpt)
+FINAL_DEF      := $(FINAL_DIR)/final.def
+GDS            := $(FINAL_DIR)/final.gds
 
 CONSTRAINTS    := $(wildcard constraints/*.sdc)
 COMMON         := flow/settings/common.tcl flow/query.tcl tools/flow.mk
@@ -29,13 +41,29 @@ FLOORPLAN_INPUTS  := $(NETLIST) $(COMMON) flow/settings/floorplan.tcl flow/floor
                      flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS      := $(FLOORPLAN_DB) $(COMMON) $(CONSTRAINTS) flow/settings/place.tcl \
                      flow/place.tcl flow/scan_stitch.tcl
+CTS_INPUTS        := $(PLACE_DB) $(COMMON) $(CONSTRAINTS) flow/corners.tcl flow/settings/cts.tcl \
+                     flow/cts.tcl
+ROUTE_INPUTS      := $(CTS_DB) $(COMMON) $(CONSTRAINTS) flow/corners.tcl flow/settings/cts.tcl \
+                     flow/settings/route.tcl flow/route.tcl
+VIEWS_INPUTS      := $(ROUTE_DB) $(COMMON) $(CONSTRAINTS) flow/final.tcl
+MODEL_INPUTS      := $(VIEWS) flow/model.tcl
+TIMING_INPUTS     := $(VIEWS) $(CONSTRAINTS) flow/timing.tcl
+GDS_INPUTS        := $(FINAL_DEF) flow/settings/common.tcl flow/stream.tcl flow/merge_gds.py
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-fault early FORCE
+.PHONY: synth floorplan place cts route views timing final gds signoff picture picture-route cases \
+        check-floorplan check-floorplan-fault clock-report clock-report-fault early FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+views: $(VIEWS) $(MODELS)
+timing: $(TIMING)
+final: views timing gds picture-route
+gds: $(GDS)
 picture: $(PLACE_DIR)/place.png
+picture-route: $(ROUTE_DIR)/route.png
 
 # ---- Content stamps ---------------------------------------------------------
 
@@ -58,6 +86,24 @@ $(FLOORPLAN_DIR)/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
 $(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
 	$(call write_stamp,$(PLACE_INPUTS))
 
+$(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
+	$(call write_stamp,$(CTS_INPUTS))
+
+$(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(call write_stamp,$(ROUTE_INPUTS))
+
+$(VIEWS_DIR)/inputs.sha256: $(VIEWS_INPUTS) FORCE
+	$(call write_stamp,$(VIEWS_INPUTS))
+
+$(VIEWS_DIR)/model_inputs.sha256: $(MODEL_INPUTS) FORCE
+	$(call write_stamp,$(MODEL_INPUTS))
+
+$(VIEWS_DIR)/timing_inputs.sha256: $(TIMING_INPUTS) FORCE
+	$(call write_stamp,$(TIMING_INPUTS))
+
+$(FINAL_DIR)/inputs.sha256: $(GDS_INPUTS) FORCE
+	$(call write_stamp,$(GDS_INPUTS))
+
 # ---- Stages -----------------------------------------------------------------
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -77,8 +123,47 @@ $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	$(call run_layout,flow/place.tcl,$(PLACE_DIR)/place.log)
 	@cat $(PLACE_DIR)/summary.rpt
 
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	@rm -f $@
+	$(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
+	@cat $(CTS_DIR)/summary.rpt
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	@rm -f $@
+	$(call run_layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
+	@cat $(ROUTE_DIR)/summary.rpt
+
+# The final DEF, netlist, parasitics, constraints and abstract come from one
+# session.
+$(VIEWS): $(VIEWS_DIR)/inputs.sha256
+	@rm -f $@
+	$(call run_layout,flow/final.tcl,$(VIEWS_DIR)/final.log)
+	@cat $(VIEWS_DIR)/summary.rpt
+
+$(FINAL_DEF): $(VIEWS)
+	@test -f $@
+
+# Each corner's timing model is written in a session of its own, so that no
+# other corner's delays leak into it.
+$(VIEWS_DIR)/partition_engine_%.lib: $(VIEWS_DIR)/model_inputs.sha256
+	@rm -f $@
+	MODEL_CORNER=$* $(call run_layout,flow/model.tcl,$(VIEWS_DIR)/model_$*.log)
+
+# Final timing of each mode at the slow, typical and fast corners
+$(VIEWS_DIR)/timing_%/summary.rpt: $(VIEWS_DIR)/timing_inputs.sha256
+	@rm -f $@
+	TIMING_MODE=$* $(call run_layout,flow/timing.tcl,$(VIEWS_DIR)/timing_$*.log)
+	@cat $@
+
+$(GDS): $(FINAL_DIR)/inputs.sha256
+	@rm -f $@
+	STREAM_DEF=$(FINAL_DEF) STREAM_GDS=$@ $(call run_stream,flow/stream.tcl,$(FINAL_DIR)/stream.log)
+
 $(PLACE_DIR)/place.png: $(PLACE_DB)
 	PICTURE_DEF=$(PLACE_DEF) PICTURE_FILE=$@ $(call run_view,flow/picture.tcl,$(PLACE_DIR)/picture.log)
+
+$(ROUTE_DIR)/route.png: $(ROUTE_DB)
+	PICTURE_DEF=$(ROUTE_DEF) PICTURE_FILE=$@ $(call run_view,flow/picture.tcl,$(ROUTE_DIR)/picture.log)
 
 # ---- Checks -----------------------------------------------------------------
 
@@ -98,5 +183,39 @@ check-floorplan-fault: $(PLACE_DB)
 	@grep '^FAIL' $(CHECK_DIR)/fault.log
 	@echo "the floorplan check failed the damaged design as expected"
 
+# The clock check runs on the tree with placement estimates, and on the
+# routed design with the slow and fast parasitics.
+clock-report: $(CTS_DB) $(VIEWS)
+	@mkdir -p $(CHECK_DIR)
+	CLOCK_DB=$(CTS_DB) $(call run_layout,scripts/clock_report.tcl,$(CHECK_DIR)/clock_cts.log)
+	@grep -E '^(PASS|FAIL)' $(CHECK_DIR)/clock_cts.log
+	CLOCK_DB=$(ROUTE_DB) CLOCK_SPEF_SLOW=$(VIEWS_DIR)/partition_engine_slow.spef \
+	    CLOCK_SPEF_FAST=$(VIEWS_DIR)/partition_engine_fast.spef \
+	    $(call run_layout,scripts/clock_report.tcl,$(CHECK_DIR)/clock_route.log)
+	@grep -E '^(PASS|FAIL)' $(CHECK_DIR)/clock_route.log
+
+# The check must fail the tree against a skew limit that no tree meets.
+clock-report-fault: $(CTS_DB)
+	@mkdir -p $(CHECK_DIR)
+	@if CLOCK_DB=$(CTS_DB) CLOCK_MAX_SKEW=0.01 $(layout_session) scripts/clock_report.tcl \
+	    > $(CHECK_DIR)/clock_fault.log 2>&1; then \
+	    echo "the clock check passed a skew limit of 0.01 ns"; exit 1; fi
+	@grep -q '^FAIL clk .* skew' $(CHECK_DIR)/clock_fault.log || { echo "no skew failure on clk"; exit 1; }
+	@grep '^FAIL' $(CHECK_DIR)/clock_fault.log
+	@echo "the clock check failed the 0.01 ns skew limit as expected"
+
 early: $(PLACE_DB)
 	signoff run signoff/partition_engine.toml --early $(PLACE_DEF)
+
+# Sign-off of the routed base reads the synthesized netlist, the final DEF and
+# the merged GDS, as its configuration names them.
+signoff: $(NETLIST) $(FINAL_DEF) $(GDS) $(VIEWS) $(MODELS) $(TIMING) clock-report
+	signoff run signoff/partition_engine.toml
+
+include tools/checks.mk
+
+# ---- Cases ------------------------------------------------------------------
+
+# The reference model writes every case folder under tests/cases again.
+cases:
+	python3 model/gen_cases.py --out tests/cases

@@ -4,9 +4,12 @@
 #------------------------------------------------------------------------------
 
 set west_budget        0.45
-set decision_budget    0.40
-set collocated_budget  0.40
 set scan_budget        0.40
+
+# The ECO revision sets its own decision and collocated budgets before it
+# sources the mode's file, so these are defaults of the base revision.
+if {![info exists decision_budget]}   { set decision_budget    0.40 }
+if {![info exists collocated_budget]} { set collocated_budget  0.40 }
 
 # ---- Environment ------------------------------------------------------------
 

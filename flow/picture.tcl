@@ -11,4 +11,6 @@ foreach lef $sram_lef { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
 gui::set_display_controls "Blockages/*" visible true
-save_image -width 1400 $::env(PICTURE_FILE)
+set width 1400
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width $::env(PICTURE_FILE)

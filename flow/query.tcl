@@ -126,3 +126,38 @@ proc crossing_flops {domain_of} {
     }
     return [lsort -unique $found]
 }
+
+# Register and macro clock pins behind a clock net, through buffers and clock
+# gates, as timing pins
+proc clock_sinks {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master]} {
+                    lappend next [[$inst findITerm X] getNet]
+                } elseif {$master eq "sg13g2_slgcp_1"} {
+                    lappend next [[$inst findITerm GCLK] getNet]
+                } else {
+                    lappend found [sta::db_to_sta_pin $iterm]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# Arrival of a clock's rising edge at a clock pin in one scene, midway
+# between its early and late times, or "" where that clock does not reach it
+proc clock_arrival {pin scene {clock {\S+}}} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+    set pattern [format {\(%s \^\) r (-?[0-9.]+):(-?[0-9.]+)} $clock]
+    if {![regexp $pattern $text -> early late]} { return "" }
+    expr {($early + $late) / 2.0}
+}

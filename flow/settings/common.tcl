@@ -10,12 +10,17 @@ set platform_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # ---- Views ------------------------------------------------------------------
 
 # Technology and cell views are the flow platform's, as sign-off reads them.
-# An SRAM's views come from the platform where it has them, else from the kit.
+# SRAM LEFs come from the platform where it has them, else from the kit. Their
+# Liberty always comes from the kit, because the platform's copy of the 64x64
+# view gives the read data's capacitance limit in farads.
 set tech_lef        $platform_dir/lef/sg13g2_tech.lef
 set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
+set cell_gds        $platform_dir/gds/sg13g2_stdcell.gds
 set slow_lib        $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set typical_lib     $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set fast_lib        $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set rc_script       $platform_dir/setRC.tcl
+set rcx_rules       $platform_dir/IHP_rcx_patterns.rules
 
 set sram_macros {
     RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -23,16 +28,18 @@ set sram_macros {
     RM_IHPSG13_2P_512x32_c2_bm_bist
     RM_IHPSG13_1P_512x32_c2_bm_bist
 }
-set sram_lef        {}
-set sram_slow_lib   {}
-set sram_fast_lib   {}
+set sram_dir          $kit_dir/sg13g2_sram
+set sram_lef          {}
+set sram_gds          {}
+set sram_slow_lib     {}
+set sram_typical_lib  {}
+set sram_fast_lib     {}
 foreach name $sram_macros {
-    lappend sram_lef [lindex [glob -nocomplain \
-        $platform_dir/lef/$name.lef $kit_dir/sg13g2_sram/lef/$name.lef] 0]
-    lappend sram_slow_lib [lindex [glob -nocomplain \
-        $platform_dir/lib/${name}_slow_1p08V_125C.lib $kit_dir/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib] 0]
-    lappend sram_fast_lib [lindex [glob -nocomplain \
-        $platform_dir/lib/${name}_fast_1p32V_m55C.lib $kit_dir/sg13g2_sram/lib/${name}_fast_1p32V_m55C.lib] 0]
+    lappend sram_lef          [lindex [glob -nocomplain $platform_dir/lef/$name.lef $sram_dir/lef/$name.lef] 0]
+    lappend sram_gds          $sram_dir/gds/$name.gds
+    lappend sram_slow_lib     $sram_dir/lib/${name}_slow_1p08V_125C.lib
+    lappend sram_typical_lib  $sram_dir/lib/${name}_typ_1p20V_25C.lib
+    lappend sram_fast_lib     $sram_dir/lib/${name}_fast_1p32V_m55C.lib
 }
 
 # ---- Cells ------------------------------------------------------------------

@@ -33,7 +33,10 @@ set bank_channel         170.0
 set min_bank_channel     160.0
 set lane_band            260.0
 set motion_line_gap      20.0
-set stack_gap            1.26
+# The SRAMs' n-well fills their whole outline, and the kit's rule NW.b1 asks
+# for 1.8 um of p-well between two of them. Snapping to the rows can take
+# 0.42 um off the gap between a stacked pair.
+set stack_gap            2.52
 set clock_gap            80.0
 set macro_halo           10.0
 set row_clearance        1.0

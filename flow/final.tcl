@@ -1,0 +1,80 @@
+#------------------------------------------------------------------------------
+# final.tcl
+# Final DEF, extraction and hand-off views
+#------------------------------------------------------------------------------
+
+source flow/settings/common.tcl
+source flow/settings/route.tcl
+
+set build_dir  $::env(BUILD_DIR)
+set stage_dir  $build_dir/views
+set final_dir  $build_dir/final
+file mkdir $stage_dir $final_dir
+
+# ---- Design -----------------------------------------------------------------
+
+define_corners slow typical fast
+read_liberty -corner slow $slow_lib
+foreach lib $sram_slow_lib { read_liberty -corner slow $lib }
+read_liberty -corner typical $typical_lib
+foreach lib $sram_typical_lib { read_liberty -corner typical $lib }
+read_liberty -corner fast $fast_lib
+foreach lib $sram_fast_lib { read_liberty -corner fast $lib }
+read_db $build_dir/route/route.odb
+
+# ---- Final layout -----------------------------------------------------------
+
+# Written ahead of the extraction, which drops the router's patches.
+write_db  $final_dir/final.odb
+write_def $final_dir/final.def
+
+# ---- Extraction -------------------------------------------------------------
+
+# The kit's extraction rules are nominal. The slow and fast parasitics scale
+# every capacitance by the spread of the kit's other rule sets (+12 % and
+# -12 %), as sign-off does.
+set capacitance_scale {slow 1.12 typical 1.00 fast 0.88}
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $stage_dir/nominal.spef
+
+set channel [open $stage_dir/nominal.spef]
+set nominal [read $channel]
+close $channel
+if {![regexp {\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $nominal line unit_value unit_name]} {
+    error "the extracted SPEF has no *C_UNIT line"
+}
+dict for {corner scale} $capacitance_scale {
+    set spef $stage_dir/partition_engine_$corner.spef
+    set channel [open $spef w]
+    puts -nonewline $channel [string map [list $line "*C_UNIT [expr {$unit_value * $scale}] $unit_name"] $nominal]
+    close $channel
+    read_spef -corner $corner $spef
+}
+file delete $stage_dir/nominal.spef
+
+# ---- Constraints ------------------------------------------------------------
+
+# Read after the parasitics, so that the port budgets count from the mean
+# clock arrival of the extracted tree.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# ---- Views ------------------------------------------------------------------
+
+write_verilog -remove_cells $fill_cells $stage_dir/partition_engine.v
+write_sdc $stage_dir/partition_engine.sdc
+write_abstract_lef -bloat_occupied_layers $stage_dir/partition_engine.lef
+
+# ---- Results ----------------------------------------------------------------
+
+set report [open $stage_dir/summary.rpt w]
+foreach scene {slow typical fast} {
+    foreach {side check} {max setup min hold} {
+        with_output_to_variable table { report_checks -scenes $scene -path_delay $side -format slack_only }
+        puts $report "$check at the $scene corner, functional mode\n$table"
+    }
+}
+with_output_to_variable area { report_design_area }
+puts $report $area
+close $report

@@ -1,0 +1,7 @@
+run,date,commit-or-tree-state,stage reached,wns_clk_ns,wns_ms_clk_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
+cts_stock_tree,2026-12-23,1772ceb with the flow's edits,cts without repair,,,,,,,,"stock builder: clk skew 0.324 ns and insertion 2.080 ns at slow; SRAMs up to 0.3 ns early"
+cts_trunk binary one call,2026-12-23,423b960 with the RTL not yet committed,cts without repair,,,,,,,,"16-tap binary trunk and one builder call: clk registers 1.93 ns apart"
+cts_trunk gated first,2026-12-23,423b960 with the RTL not yet committed,cts without repair,,,,,,,,"taps 0.38 to 1.33 ns apart; clk 1.23 to 2.62 ns at slow with derates"
+cts_trunk four-way padded,2026-12-23,423b960 with the RTL not yet committed,cts,0.35,3.70,0.00,0.10,,,2061056,"skew 0.241 ns and insertion 2.422 ns at slow on estimates; 1,860 hold cells"
+route_base first route,2026-12-23,1772ceb with the flow's edits,views,0.29,3.88,0.00,0.05,0,0,2017989,"extracted; sign-off electrical fails on fanout 11 at two tap nets"
+route_base fanout limited,2026-12-23,1772ceb with the flow's edits,views,0.35,3.86,0.00,0.05,0,0,2017173,"extracted; sign-off slack 0.396 and hold 0.048 ns; routed skew 0.239 ns and insertion 2.226 ns at slow"
