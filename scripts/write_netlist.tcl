@@ -1,0 +1,34 @@
+#------------------------------------------------------------------------------
+# write_netlist.tcl
+# Verilog netlists of the placed, stitched design
+#------------------------------------------------------------------------------
+
+set netlist_dir $::env(NETLIST_DIR)
+file mkdir $netlist_dir
+
+read_db $::env(NETLIST_DB)
+
+if {[info exists ::env(NETLIST_DAMAGE)] && $::env(NETLIST_DAMAGE) ne ""} {
+    source $::env(NETLIST_DAMAGE)
+}
+
+# ---- Whole netlist ----------------------------------------------------------
+
+write_verilog $netlist_dir/place.v
+
+# ---- Functional copy --------------------------------------------------------
+
+# The RTL ties scan_out low and the chains now drive it, so the copy for the
+# equivalence check has no scan_out port. The database is not saved.
+set block [ord::get_db_block]
+set removed 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} {
+        odb::dbBTerm_destroy $bterm
+        incr removed
+    }
+}
+if {$removed == 0} {
+    error "the placed design has no scan_out port"
+}
+write_verilog $netlist_dir/place_functional.v
