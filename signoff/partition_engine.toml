@@ -64,10 +64,58 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# ---- Crossings --------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_front_end.u_cmd_fifo.rd_gray_q", "u_front_end.u_cmd_fifo.wr_gray_q",
+          "u_front_end.u_sad_fifo.rd_gray_q", "u_front_end.u_sad_fifo.wr_gray_q"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ms_rst_n"]
+to     = ["u_ms_reset_sync.stage1_q", "u_ms_reset_sync.stage2_q"]
+reason = "motion-search reset, asserted asynchronously, released by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+reason = "core reset, asserted asynchronously, released by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage2_q", "u_ms_reset_sync.stage2_q"]
+reason = "each domain's synchronized reset enters the other domain through a two-flop synchronizer as a synchronous clear"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_front_end.u_sad_fifo.g_slot[*].slot_q", "u_front_end.u_cmd_fifo.g_slot[*].slot_q"]
+to     = ["u_front_end.u_grid_writer.grid_wr_data", "u_front_end.u_decoder.word_q"]
+reason = "FIFO words are read only after their write pointer has passed the read side's synchronizer"
+
+# ---- Structure ----------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]",
+          "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]",
+          "col_data[28]", "col_data[29]", "col_data[30]",
+          "sad_data[12]", "sad_data[13]", "sad_data[14]", "sad_data[15]",
+          "sad_data[28]", "sad_data[29]", "sad_data[30]", "sad_data[31]",
+          "sad_data[44]", "sad_data[45]", "sad_data[46]", "sad_data[47]",
+          "sad_data[60]", "sad_data[61]", "sad_data[62]", "sad_data[63]",
+          "sad_data[76]", "sad_data[77]", "sad_data[78]", "sad_data[79]",
+          "sad_data[92]", "sad_data[93]", "sad_data[94]", "sad_data[95]",
+          "sad_data[108]", "sad_data[109]", "sad_data[110]", "sad_data[111]",
+          "sad_data[124]", "sad_data[125]", "sad_data[126]", "sad_data[127]"]
+reason = "fields that the interface document marks as ignored: command bits 59:52 in every word type, the reference of a collocated word (vectors come scaled to reference 0) and bits 15:12 of each SAD"
+
 # ---- Scan -------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
