@@ -124,10 +124,11 @@ model-tests:
 	python3 -m pytest -q tests
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD_DIR)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/function
 
 CI_STEPS := model-tests signoff-function place check-floorplan check-floorplan-fault \
-            equiv equiv-place early scan-sim scan-sim-fault xcheck xcheck-fault cells
+            equiv equiv-place early scan-sim scan-sim-fault xcheck xcheck-fault cells \
+            clock-report clock-report-fault
 
 # Every step runs, even after a failure, so that one run shows all that
 # fails. A step that can't run or passes its time limit counts as failed.
