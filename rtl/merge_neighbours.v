@@ -283,23 +283,80 @@ module merge_neighbours #(
     wire [31:0] columns = {28'd0, block_columns};
     wire [31:0] rows    = {28'd0, block_rows};
 
-    integer c;
-    integer e;
-    integer p;
-    integer x;
-    integer y;
-    integer owner;
-    integer source;
-    integer first;
-    integer second;
+    // Every CU's entries are formed with constant positions, and the CU in
+    // hand selects its own below. Positions held in variables would make the
+    // sign-off's RTL reader build a shifter for every block of the map.
+    wire [5*21-1:0]            entry_valid;
+    wire [5*21-1:0]            entry_in_table;
+    wire [5*21*INDEX_BITS-1:0] entry_index;
+    wire [5*21-1:0]            entry_loop;
+    wire [7*5*21-1:0]          entry_mask;
+    wire [5*21-1:0]            entry_equal;
+
+    genvar c;
+    genvar e;
+    genvar p;
+
+    generate
+        for (c = 0; c < 21; c = c + 1) begin : g_cu
+            for (e = 0; e < 5; e = e + 1) begin : g_entry
+                localparam integer X      = neighbour_x(c, e);
+                localparam integer Y      = neighbour_y(c, e);
+                localparam integer KIND   = neighbour_kind(c, e);
+                localparam integer SOURCE = neighbour_source(c, e);
+                localparam integer AT     = 5 * c + e;
+
+                if (KIND == 1) begin : g_inside
+                    localparam integer OWNER   = covering_cu(c, X, Y);
+                    localparam integer EARLIER = (z_index(X, Y) < z_index(cu_x0(c), cu_y0(c))) ? 1 : 0;
+
+                    wire valid = (columns > X) && (rows > Y) && (EARLIER == 1);
+
+                    assign entry_valid[AT]                          = valid;
+                    assign entry_in_table[AT]                       = 1'b1;
+                    assign entry_index[INDEX_BITS*AT +: INDEX_BITS] = motion_map[INDEX_BITS*(8*Y+X) +: INDEX_BITS];
+                    assign entry_loop[AT]                           = valid && previous_valid && (previous_cu == OWNER[4:0]);
+                    assign entry_mask[7*AT +: 7]                    = part_mask(c, X, Y);
+                end else if (KIND == 2) begin : g_outside
+                    assign entry_valid[AT]                          = outside_valid[SOURCE];
+                    assign entry_in_table[AT]                       = external_in_table[SOURCE];
+                    assign entry_index[INDEX_BITS*AT +: INDEX_BITS] = external_index[INDEX_BITS*SOURCE +: INDEX_BITS];
+                    assign entry_loop[AT]                           = 1'b0;
+                    assign entry_mask[7*AT +: 7]                    = 7'd0;
+                end else begin : g_none
+                    assign entry_valid[AT]                          = 1'b0;
+                    assign entry_in_table[AT]                       = 1'b0;
+                    assign entry_index[INDEX_BITS*AT +: INDEX_BITS] = {INDEX_BITS{1'b0}};
+                    assign entry_loop[AT]                           = 1'b0;
+                    assign entry_mask[7*AT +: 7]                    = 7'd0;
+                end
+            end
+
+            // Two outside motions may match no candidate, so they are
+            // compared through the flags raised when they were matched.
+            for (p = 0; p < 5; p = p + 1) begin : g_pair
+                localparam integer FIRST  = pair_first(p);
+                localparam integer SECOND = pair_second(p);
+                localparam integer AT_1   = 5 * c + FIRST;
+                localparam integer AT_2   = 5 * c + SECOND;
+
+                if (neighbour_kind(c, FIRST) == 2 && neighbour_kind(c, SECOND) == 2) begin : g_flag
+                    assign entry_equal[5*c+p] = equal_flags[equal_flag(neighbour_source(c, FIRST),
+                                                                       neighbour_source(c, SECOND))];
+                end else begin : g_index
+                    assign entry_equal[5*c+p] = entry_in_table[AT_1] && entry_in_table[AT_2]
+                                              && (entry_index[INDEX_BITS*AT_1 +: INDEX_BITS]
+                                                  == entry_index[INDEX_BITS*AT_2 +: INDEX_BITS]);
+                end
+            end
+        end
+    endgenerate
+
+    // Entries of the CU in hand
+    integer cu_at;
+    integer entry;
 
     always @(*) begin
-        x                = 0;
-        y                = 0;
-        owner            = 0;
-        source           = 0;
-        first            = 0;
-        second           = 0;
         spatial_valid    = 5'd0;
         spatial_in_table = 5'd0;
         spatial_index    = {5*INDEX_BITS{1'b0}};
@@ -307,41 +364,16 @@ module merge_neighbours #(
         loop_part_mask   = 7'd0;
         equal            = 5'd0;
 
-        for (c = 0; c < 21; c = c + 1) begin
-            if (cu == c[4:0]) begin
-                for (e = 0; e < 5; e = e + 1) begin
-                    x      = neighbour_x(c, e);
-                    y      = neighbour_y(c, e);
-                    source = neighbour_source(c, e);
-                    if (neighbour_kind(c, e) == 1) begin
-                        owner                                 = covering_cu(c, x, y);
-                        spatial_valid[e]                      = (columns > x) && (rows > y)
-                                                              && (z_index(x, y) < z_index(cu_x0(c), cu_y0(c)));
-                        spatial_in_table[e]                   = 1'b1;
-                        spatial_index[INDEX_BITS*e +: INDEX_BITS] = motion_map[INDEX_BITS*(8*y+x) +: INDEX_BITS];
-                        spatial_loop[e]                       = spatial_valid[e] && previous_valid
-                                                              && (previous_cu == owner[4:0]);
-                        if (spatial_loop[e])
-                            loop_part_mask = part_mask(c, x, y);
-                    end else if (neighbour_kind(c, e) == 2) begin
-                        spatial_valid[e]                      = outside_valid[source];
-                        spatial_in_table[e]                   = external_in_table[source];
-                        spatial_index[INDEX_BITS*e +: INDEX_BITS] = external_index[INDEX_BITS*source +: INDEX_BITS];
-                    end
-                end
-
-                // Two outside motions may match no candidate, so they are
-                // compared through the flags raised when they were matched.
-                for (p = 0; p < 5; p = p + 1) begin
-                    first  = pair_first(p);
-                    second = pair_second(p);
-                    if (neighbour_kind(c, first) == 2 && neighbour_kind(c, second) == 2)
-                        equal[p] = equal_flags[equal_flag(neighbour_source(c, first),
-                                                          neighbour_source(c, second))];
-                    else
-                        equal[p] = spatial_in_table[first] && spatial_in_table[second]
-                                && (spatial_index[INDEX_BITS*first +: INDEX_BITS]
-                                    == spatial_index[INDEX_BITS*second +: INDEX_BITS]);
+        for (cu_at = 0; cu_at < 21; cu_at = cu_at + 1) begin
+            if (cu == cu_at[4:0]) begin
+                spatial_valid    = entry_valid[5*cu_at +: 5];
+                spatial_in_table = entry_in_table[5*cu_at +: 5];
+                spatial_index    = entry_index[5*INDEX_BITS*cu_at +: 5*INDEX_BITS];
+                spatial_loop     = entry_loop[5*cu_at +: 5];
+                equal            = entry_equal[5*cu_at +: 5];
+                for (entry = 0; entry < 5; entry = entry + 1) begin
+                    if (entry_loop[5*cu_at+entry])
+                        loop_part_mask = entry_mask[7*(5*cu_at+entry) +: 7];
                 end
             end
         end
