@@ -46,6 +46,19 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -case_ports
 
+# Later repairs may remove a port's buffer, and sign-off wants one at every
+# switching port, so the buffers that the ports meet are kept from here on.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set port_net [get_nets -quiet [get_full_name $port]]
+    if {$port_net eq ""} continue
+    foreach pin [get_pins -quiet -of_objects $port_net] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match sg13g2_buf* [get_property $cell ref_name]]} {
+            set_dont_touch $cell
+        }
+    }
+}
+
 # ---- Legalization -----------------------------------------------------------
 
 detailed_placement
