@@ -5,3 +5,6 @@ cts_trunk gated first,2026-12-23,423b960 with the RTL not yet committed,cts with
 cts_trunk four-way padded,2026-12-23,423b960 with the RTL not yet committed,cts,0.35,3.70,0.00,0.10,,,2061056,"skew 0.241 ns and insertion 2.422 ns at slow on estimates; 1,860 hold cells"
 route_base first route,2026-12-23,1772ceb with the flow's edits,views,0.29,3.88,0.00,0.05,0,0,2017989,"extracted; sign-off electrical fails on fanout 11 at two tap nets"
 route_base fanout limited,2026-12-23,1772ceb with the flow's edits,views,0.35,3.86,0.00,0.05,0,0,2017173,"extracted; sign-off slack 0.396 and hold 0.048 ns; routed skew 0.239 ns and insertion 2.226 ns at slow"
+signoff_base,2026-12-23,1772ceb with the flow's edits,sign-off,0.396,,0.00,0.048,0,366,2017173,"whole run stopped in rtl (out of memory); fails: structure, crossings, mutants, drc NW.b1"
+drc_well_gap,2026-12-23,1772ceb with the flow's edits,views,0.25,3.63,0.00,0.06,0,0,2017650,"stack gap 2.52 um; sign-off --only drc passes; routed skew 0.285 ns and insertion 2.176 ns at slow"
+trial_netlist,2026-12-23,e4a06ff netlist with the flow of 0579f2e,place,0.46,3.32,0.00,-0.69,,,1893184,"ideal clocks; 40,398 cells after synthesis at 12 candidates (41,281 at 16)"
