@@ -1142,6 +1142,46 @@ def shows_stale_right_entry(results):
     return model.decide_ctu(wider, context).words != result.words
 
 
+# B1 of CU8 0 taken from motion-line entry 1
+def build_entry1(n, picture, texture, lambda_):
+    config = Config(lambda_, 4, 8, 1)
+    moving = (-12, 8, 0)
+    marked = (22, -6, 0)
+
+    def motion(x4, y4):
+        return marked if x4 < 2 and 6 <= y4 < 10 else moving
+
+    scene = painted_scene(config, picture, 0xDF, motion, lambda x4, y4: texture,
+                          {(rx, ry): invalid_word() for rx in range(2) for ry in range(4)})
+    rng = random.Random(picture)
+    candidates = filled_candidates(rng, [moving, marked, (0, 0, 0)], n, 1)
+    return [build_ctu(rng, scene, 0, ctu_y, n, candidates=candidates, amvp=moving[:2])
+            for ctu_y in range(2)]
+
+
+def entry1_trials(n, picture):
+    for lambda_ in (24, 16, 40):
+        for step in range(3, 11):
+            yield dict(n=n, picture=picture, texture=0.1 * step, lambda_=lambda_)
+
+
+def shows_above_entry1(results):
+    # CU8 0 merges B1 from the CTU above, and the CTU decides otherwise when
+    # entry 1 of the motion line is unavailable.
+    result = results[-1]
+    context = result.context
+    if not context.chained or result.ctu.ctu_y == 0:
+        return False
+    decision = coded_in(result, model.SIZE_CU8, 0)
+    if decision is None or decision.mode == MODE_AMVP:
+        return False
+    (motion, source), built = chosen_entry(decision)
+    if source != "B1" or context.above[2] != motion:
+        return False
+    blind = model.Context(True, context.above[:2] + [None] + context.above[3:], context.left)
+    return model.decide_ctu(result.ctu, blind).words != result.words
+
+
 def case_directed(n):
     rng = random.Random(0xD1EC)
     stream = CaseStream(rng, n)
@@ -1175,6 +1215,8 @@ def case_directed(n):
          [("CU8 9 with no temporal candidate takes a zero candidate of reference 1", shows_cu8_zero)]),
         (narrow_trials(n, 113), build_narrow,
          [("stale above-right entry past a narrower picture's edge", shows_stale_right_entry)]),
+        (entry1_trials(n, 115), build_entry1,
+         [("CU8 0 merges B1 from motion-line entry 1", shows_above_entry1)]),
     ]
     for trials, build, checks in plans:
         ctus = search(trials, build, checks)
