@@ -119,3 +119,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ---- Faults -----------------------------------------------------------------
+
+# A decision budget under the specification's must fail the sdc check.
+[[fault]]
+patch = "tests/faults/decision_budget.patch"
+fails = "sdc"
