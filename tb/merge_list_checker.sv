@@ -70,7 +70,7 @@ module merge_list_checker
   end
 
   // ---------------------------------------------------------------------------
-  // Helpers
+  // Support functions
   // ---------------------------------------------------------------------------
   function automatic bit in_picture(int bx, int by);
     int x, y;

@@ -794,7 +794,7 @@ module partition_engine_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Scenario helpers
+  // Scenario support
   // ---------------------------------------------------------------------------
   task automatic wait_clk(int cycles);
     repeat (cycles) @(posedge clk);

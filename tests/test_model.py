@@ -16,7 +16,7 @@ from partition_model import CU8S, CU16S, CU32, Config, Context, Ctu, MODE_AMVP, 
 
 
 # ------------------------------------------------------------------------------
-# Helpers
+# Support functions
 # ------------------------------------------------------------------------------
 
 INVALID = model.encode_motion_word(0, 0, valid=False)
