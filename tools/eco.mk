@@ -1,0 +1,30 @@
+#------------------------------------------------------------------------------
+# eco.mk
+# Equivalence of the ECO netlist with the frozen RTL
+#------------------------------------------------------------------------------
+
+ECO_EQUIV_DIR       := $(ECO_DIR)/equiv
+ECO_STAGES_NETLIST  := $(ECO_EQUIV_DIR)/stages/synth.v
+ECO_FUNCTIONAL      := $(ECO_ROUTE_DIR)/partition_engine_functional.v
+
+.PHONY: eco-equiv
+
+# The frozen RTL is synthesized again with stages, and must give the base's
+# netlist byte for byte, so that the proof below is against the RTL that the
+# base was built from.
+$(ECO_STAGES_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/equiv_stages.tcl
+	@rm -rf $(ECO_EQUIV_DIR)/stages
+	@mkdir -p $(ECO_EQUIV_DIR)/stages
+	@printf '%s\n' $(RTL_FILES) > $(ECO_EQUIV_DIR)/files.f
+	STAGES_DIR=$(ECO_EQUIV_DIR)/stages/stages SYNTH_OUTPUT_DIR=$(ECO_EQUIV_DIR)/stages \
+	    SYNTH_FILE_LIST=$(ECO_EQUIV_DIR)/files.f \
+	    $(SYNTH_TOOL) tools/equiv_stages.tcl > $(ECO_EQUIV_DIR)/stages/synth.log 2>&1 \
+	    || { tail -n 20 $(ECO_EQUIV_DIR)/stages/synth.log; rm -f $@; exit 1; }
+	@cmp -s $@ $(ECO_BASE_DIR)/synth/synth.v || { \
+	    echo "the frozen RTL gave another netlist than $(ECO_BASE_DIR)/synth/synth.v"; rm -f $@; exit 1; }
+
+# The ECO netlist is compared in function, with scan_en and test_mode at 0
+# and scan_out taken off both sides, as the placed base is.
+eco-equiv: $(ECO_DB) $(ECO_STAGES_NETLIST) tools/equiv.tcl
+	BUILD_DIR=$(ECO_DIR) EQUIV_FILE_LIST=$(ECO_EQUIV_DIR)/files.f \
+	    EQUIV_STAGES=$(ECO_EQUIV_DIR)/stages/stages tclsh tools/equiv.tcl eco $(ECO_FUNCTIONAL) scan
