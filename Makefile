@@ -219,3 +219,124 @@ include tools/checks.mk
 # The reference model writes every case folder under tests/cases again.
 cases:
 	python3 model/gen_cases.py --out tests/cases
+
+# ---- ECO revision -----------------------------------------------------------
+
+# The ECO is a script on the routed base. The base's files are hashed into
+# the ECO's stamp but are no prerequisites, so that no ECO target ever
+# rebuilds the frozen base.
+ECO_BASE_DIR      ?= $(BUILD_DIR)
+ECO_DIR           ?= $(BUILD_DIR)/eco
+
+ECO_BASE_DB       := $(ECO_BASE_DIR)/route/route.odb
+ECO_BASE_VIEWS    := $(ECO_BASE_DIR)/views
+ECO_BASE_FILES    := $(ECO_BASE_DB) $(ECO_BASE_VIEWS)/partition_engine_slow.spef \
+                     $(ECO_BASE_VIEWS)/partition_engine_fast.spef
+
+ECO_ROUTE_DIR     := $(ECO_DIR)/route
+ECO_VIEWS_DIR     := $(ECO_DIR)/views
+ECO_FINAL_DIR     := $(ECO_DIR)/final
+ECO_CHECK_DIR     := $(ECO_DIR)/check
+
+ECO_DB            := $(ECO_ROUTE_DIR)/route.odb
+ECO_VIEWS         := $(ECO_VIEWS_DIR)/partition_engine.v
+ECO_MODELS        := $(foreach corner,slow typical fast,$(ECO_VIEWS_DIR)/partition_engine_$(corner).lib)
+ECO_TIMING        := $(foreach mode,func shift,$(ECO_VIEWS_DIR)/timing_$(mode)/summary.rpt)
+ECO_FINAL_DEF     := $(ECO_FINAL_DIR)/final.def
+ECO_GDS           := $(ECO_FINAL_DIR)/final.gds
+ECO_BASE_CELLS    := $(ECO_CHECK_DIR)/base_cells.tsv
+
+ECO_SDC           := eco/func.sdc eco/shift.sdc
+ECO_INPUTS        := $(COMMON) $(CONSTRAINTS) $(ECO_SDC) eco/eco.tcl eco/query.tcl flow/corners.tcl \
+                     flow/settings/floorplan.tcl flow/settings/route.tcl
+ECO_VIEWS_INPUTS  := $(ECO_DB) $(COMMON) $(CONSTRAINTS) $(ECO_SDC) eco/views.tcl flow/final.tcl
+ECO_MODEL_INPUTS  := $(ECO_VIEWS) $(ECO_SDC) eco/views.tcl flow/model.tcl
+ECO_TIMING_INPUTS := $(ECO_VIEWS) $(CONSTRAINTS) $(ECO_SDC) eco/views.tcl flow/timing.tcl
+ECO_GDS_INPUTS    := $(ECO_FINAL_DEF) flow/settings/common.tcl flow/stream.tcl flow/merge_gds.py
+ECO_CHECK_INPUTS  := scripts/check_eco.tcl eco/query.tcl eco/func.sdc flow/settings/floorplan.tcl \
+                     flow/settings/route.tcl
+
+# The base's view scripts run on the ECO database with BUILD_DIR set to the
+# ECO's folder, through eco/views.tcl, which gives them the ECO's constraints.
+eco_view = BUILD_DIR=$(ECO_DIR) ECO_VIEW_SCRIPT=$(1) $(call run_layout,eco/views.tcl,$(2))
+
+.PHONY: eco eco-views eco-gds eco-check eco-check-fault eco-signoff
+
+eco: $(ECO_DB)
+eco-views: $(ECO_VIEWS) $(ECO_MODELS) $(ECO_TIMING)
+eco-gds: $(ECO_GDS)
+
+$(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
+	@for file in $(ECO_BASE_FILES); do \
+	    test -f $$file || { echo "the routed base has no $$file: make the base's final views first"; exit 1; }; done
+	$(call write_stamp,$(ECO_INPUTS) $(ECO_BASE_FILES))
+
+$(ECO_VIEWS_DIR)/inputs.sha256: $(ECO_VIEWS_INPUTS) FORCE
+	$(call write_stamp,$(ECO_VIEWS_INPUTS))
+
+$(ECO_VIEWS_DIR)/model_inputs.sha256: $(ECO_MODEL_INPUTS) FORCE
+	$(call write_stamp,$(ECO_MODEL_INPUTS))
+
+$(ECO_VIEWS_DIR)/timing_inputs.sha256: $(ECO_TIMING_INPUTS) FORCE
+	$(call write_stamp,$(ECO_TIMING_INPUTS))
+
+$(ECO_FINAL_DIR)/inputs.sha256: $(ECO_GDS_INPUTS) FORCE
+	$(call write_stamp,$(ECO_GDS_INPUTS))
+
+$(ECO_CHECK_DIR)/base_inputs.sha256: $(ECO_CHECK_INPUTS) FORCE
+	$(call write_stamp,$(ECO_CHECK_INPUTS) $(ECO_BASE_DB))
+
+$(ECO_DB): $(ECO_ROUTE_DIR)/inputs.sha256
+	@rm -f $@
+	ECO_DIR=$(ECO_DIR) ECO_BASE_DB=$(ECO_BASE_DB) ECO_BASE_VIEWS=$(ECO_BASE_VIEWS) \
+	    $(call run_layout,eco/eco.tcl,$(ECO_ROUTE_DIR)/eco.log)
+	@cat $(ECO_ROUTE_DIR)/summary.rpt
+
+$(ECO_VIEWS): $(ECO_VIEWS_DIR)/inputs.sha256
+	@rm -f $@
+	$(call eco_view,flow/final.tcl,$(ECO_VIEWS_DIR)/final.log)
+	@cat $(ECO_VIEWS_DIR)/summary.rpt
+
+$(ECO_FINAL_DEF): $(ECO_VIEWS)
+	@test -f $@
+
+$(ECO_MODELS): $(ECO_VIEWS_DIR)/partition_engine_%.lib: $(ECO_VIEWS_DIR)/model_inputs.sha256
+	@rm -f $@
+	MODEL_CORNER=$* $(call eco_view,flow/model.tcl,$(ECO_VIEWS_DIR)/model_$*.log)
+
+$(ECO_TIMING): $(ECO_VIEWS_DIR)/timing_%/summary.rpt: $(ECO_VIEWS_DIR)/timing_inputs.sha256
+	@rm -f $@
+	TIMING_MODE=$* $(call eco_view,flow/timing.tcl,$(ECO_VIEWS_DIR)/timing_$*.log)
+	@cat $@
+
+$(ECO_GDS): $(ECO_FINAL_DIR)/inputs.sha256
+	@rm -f $@
+	STREAM_DEF=$(ECO_FINAL_DEF) STREAM_GDS=$@ $(call run_stream,flow/stream.tcl,$(ECO_FINAL_DIR)/stream.log)
+
+# Clock-tree cells, flops, disturbed cells and the collocated pins of the
+# ECO database against the base. The base's cells come from a session of
+# their own.
+$(ECO_BASE_CELLS): $(ECO_CHECK_DIR)/base_inputs.sha256
+	CHECK_DB=$(ECO_BASE_DB) CHECK_FACTS=$@ $(call run_layout,scripts/check_eco.tcl,$(ECO_CHECK_DIR)/base.log)
+
+eco-check: $(ECO_DB) $(ECO_BASE_CELLS) $(ECO_CHECK_INPUTS)
+	CHECK_DB=$(ECO_DB) CHECK_BASE=$(ECO_BASE_CELLS) $(call run_layout,scripts/check_eco.tcl,$(ECO_CHECK_DIR)/eco.log)
+	@grep -E '^(PASS|FAIL)' $(ECO_CHECK_DIR)/eco.log
+
+# The check must fail a copy of the ECO database in which one flop has moved.
+eco-check-fault: $(ECO_DB) $(ECO_BASE_CELLS) $(ECO_CHECK_INPUTS) tests/cases/eco_flop_move.tcl
+	@if CHECK_DB=$(ECO_DB) CHECK_BASE=$(ECO_BASE_CELLS) CHECK_DAMAGE=tests/cases/eco_flop_move.tcl \
+	    $(layout_session) scripts/check_eco.tcl > $(ECO_CHECK_DIR)/fault.log 2>&1; then \
+	    echo "the ECO check passed a database with a moved flop"; exit 1; fi
+	@grep '^eco damage' $(ECO_CHECK_DIR)/fault.log
+	@grep -q '^FAIL flops' $(ECO_CHECK_DIR)/fault.log || { tail -n 20 $(ECO_CHECK_DIR)/fault.log; \
+	    echo "no failure of flops"; exit 1; }
+	@grep '^FAIL' $(ECO_CHECK_DIR)/fault.log
+	@echo "the ECO check failed the moved flop as expected"
+
+# Sign-off of the ECO revision reads the base's synthesized netlist and
+# routed DEF, and the ECO's final DEF and GDS.
+eco-signoff: $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_VIEWS) $(ECO_MODELS) $(ECO_TIMING) eco-check eco-check-fault eco-equiv
+	signoff run signoff/partition_engine_eco.toml -D base=$(ECO_BASE_DIR) -D eco=$(ECO_DIR)
+
+include tools/eco.mk

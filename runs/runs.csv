@@ -8,3 +8,6 @@ route_base fanout limited,2026-12-23,1772ceb with the flow's edits,views,0.35,3.
 signoff_base,2026-12-23,1772ceb with the flow's edits,sign-off,0.396,,0.00,0.048,0,366,2017173,"whole run stopped in rtl (out of memory); fails: structure, crossings, mutants, drc NW.b1"
 drc_well_gap,2026-12-23,1772ceb with the flow's edits,views,0.25,3.63,0.00,0.06,0,0,2017650,"stack gap 2.52 um; sign-off --only drc passes; routed skew 0.285 ns and insertion 2.176 ns at slow"
 trial_netlist,2026-12-23,e4a06ff netlist with the flow of 0579f2e,place,0.46,3.32,0.00,-0.69,,,1893184,"ideal clocks; 40,398 cells after synthesis at 12 candidates (41,281 at 16)"
+eco development base,2026-12-23,3d9dd50 with the flow's edits and the ECO files,sign-off (five checks),0.35,3.86,0.00,0.05,0,0,2017173,"frozen fails on 12,128 clock-tree changes: the development base was rebuilt after the ECO was made"
+eco earlier base,2026-12-23,tree before bdbeddc with the ECO files,sign-off,0.25,3.63,0.00,0.06,0,0,2017650,"31 port buffers moved; sign-off setup 0.197 and hold 0.060 ns; frozen and drc pass; rtl stopped for lack of memory; base rebuilt afterwards"
+eco,2026-12-23,88357d3 with the ECO files,sign-off,0.47,3.82,0.00,0.04,0,0,2022336,"31 port buffers moved (0.06 %); sign-off setup 0.484 and hold 0.054 ns; 29 checks pass; fails mutants (shared testbench) and record (no row)"
