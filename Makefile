@@ -211,6 +211,7 @@ early: $(PLACE_DB)
 # the merged GDS, as its configuration names them.
 signoff: $(NETLIST) $(FINAL_DEF) $(GDS) $(VIEWS) $(MODELS) $(TIMING) clock-report
 	signoff run signoff/partition_engine.toml
+	$(MAKE) --no-print-directory eco-signoff
 
 include tools/checks.mk
 
