@@ -11,3 +11,5 @@ trial_netlist,2026-12-23,e4a06ff netlist with the flow of 0579f2e,place,0.46,3.3
 eco development base,2026-12-23,3d9dd50 with the flow's edits and the ECO files,sign-off (five checks),0.35,3.86,0.00,0.05,0,0,2017173,"frozen fails on 12,128 clock-tree changes: the development base was rebuilt after the ECO was made"
 eco earlier base,2026-12-23,tree before bdbeddc with the ECO files,sign-off,0.25,3.63,0.00,0.06,0,0,2017650,"31 port buffers moved; sign-off setup 0.197 and hold 0.060 ns; frozen and drc pass; rtl stopped for lack of memory; base rebuilt afterwards"
 eco,2026-12-23,88357d3 with the ECO files,sign-off,0.47,3.82,0.00,0.04,0,0,2022336,"31 port buffers moved (0.06 %); sign-off setup 0.484 and hold 0.054 ns; 29 checks pass; fails mutants (shared testbench) and record (no row)"
+signoff_final base,2026-12-23,16aabef,sign-off,0.484,3.82,0.00,0.054,0,0,2017650,"so-base3: all checks pass but record (no row yet) and mutants (24 of 30, open)"
+signoff_record base,2026-12-23,16aabef,sign-off,0.484,3.82,0.00,0.054,0,0,2017650,"so-base4: SIGNOFF OPEN, 29 passed, open: mutants (25 of 30); figures recorded"

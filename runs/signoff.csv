@@ -1,0 +1,15 @@
+name,figure,value
+partition_engine,bench_cycles_per_ctu,292
+partition_engine,cell_area_um2,1.20966e+06
+partition_engine,core_area_um2,3.66611e+06
+partition_engine,die_area_um2,3.75062e+06
+partition_engine,excepted_endpoints,692
+partition_engine,exceptions,18
+partition_engine,hold_slack_ns,0.053564
+partition_engine,max_delays_ns,58.333
+partition_engine,period_ns,8.333
+partition_engine,power_mw,52.7462
+partition_engine,setup_slack_ns,0.48352
+partition_engine,synth_cells,40248
+partition_engine,timed_endpoints,49773
+partition_engine,wire_length_um,3.62932e+06
