@@ -13,3 +13,4 @@ eco earlier base,2026-12-23,tree before bdbeddc with the ECO files,sign-off,0.25
 eco,2026-12-23,88357d3 with the ECO files,sign-off,0.47,3.82,0.00,0.04,0,0,2022336,"31 port buffers moved (0.06 %); sign-off setup 0.484 and hold 0.054 ns; 29 checks pass; fails mutants (shared testbench) and record (no row)"
 signoff_final base,2026-12-23,16aabef,sign-off,0.484,3.82,0.00,0.054,0,0,2017650,"so-base3: all checks pass but record (no row yet) and mutants (24 of 30, open)"
 signoff_record base,2026-12-23,16aabef,sign-off,0.484,3.82,0.00,0.054,0,0,2017650,"so-base4: SIGNOFF OPEN, 29 passed, open: mutants (25 of 30); figures recorded"
+signoff_record eco,2026-12-23,16aabef with eco/eco.tcl,sign-off,0.484,3.82,0.00,0.054,0,0,2017650,"eco-record: SIGNOFF OPEN, 30 passed, open: mutants (25 of 30); 31 cells moved (0.06%)"

@@ -60,3 +60,11 @@ The recording run of the base ended::
     SIGNOFF OPEN partition_engine (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, record
 
 Its fault check planted a 30% decision budget and saw the sdc check fail.
+
+The recording run of the ECO revision ended::
+
+    SIGNOFF OPEN partition_engine_eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
+    disturbed_share=0.00057431
+
+Its frozen check held the clock tree, logic, outline and ports to the base,
+and its fault check saw the sdc check fail on the base's 40% decision budget.
