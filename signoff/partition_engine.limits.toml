@@ -58,3 +58,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_ctu"
 max = 450
+
+# Outline at 53% starting utilization and 1.4:1, fixed at RTL freeze
+# (2291.5 x 1636.7 um by the floorplan rule), within about 1%
+[[goal]]
+figure = "die_area_um2"
+min = 3710000
+max = 3790000
