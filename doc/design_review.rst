@@ -34,7 +34,7 @@ DR-5   A two-PU CU needs 67 bits                 medium    One word per PU, head
                                                            and CUs
 DR-6   Registered ``dec_ready`` sends a word     high      ``dec_ready`` drives the load enable        Run ``test=backpressure``, exactly-once
        twice                                               through logic                               scoreboard on every run
-DR-7   Motion line above-left overwritten        high      Entry 8c-1 passed in a register; phase 4    Run ``test=paced`` (490 cycles per CTU,
+DR-7   Motion line above-left overwritten        high      Entry 8c-1 passed in a register; phase 4    Run ``test=long`` (490 cycles per CTU,
        when input is slow                                  never waits for the next CTU                three rows, input ends)
 DR-8   Core reset alone shifts the SAD stream    high      Framing in the ``ms_clk`` domain; realign   Run ``test=core_reset`` (swept beat
                                                            to the first CTU after the release          offsets)

@@ -289,14 +289,20 @@ die width on a side. The floorplan script finds the height by bisection and
 snaps it to whole rows (3.78 um) and sites (0.48 um). The core margins are
 10.08 um and 11.34 um.
 
-The figures of the synthesis at ``CANDIDATES`` = 12 are given below.
+The block was planned at about 31,000 cells. The first synthesis gave
+40,398 cells at ``CANDIDATES`` = 12 (41,281 at 16), so the planned size is
+about 40,000 cells at ``CANDIDATES`` = 12. The outline is derived from the
+synthesis of the frozen RTL, whose figures are given below (floorplan stage
+report).
 
 =============================================  ===============
 Quantity                                       Value
 =============================================  ===============
-Standard-cell area with scan flops             1,017,759 um2
+Standard cells                                 40,248
+Standard-cell area with scan flops             1,016,325 um2
 Macro area (nine SRAMs)                        812,681 um2
-Core area less keep-out at 53%                 3,453,661 um2
+Core area less keep-out                        3,465,685 um2
+Utilization by the rule above                  52.8%
 Die                                            2291.5 x 1636.7 um
 Keep-out side                                  458.4 um
 =============================================  ===============

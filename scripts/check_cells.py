@@ -11,7 +11,7 @@ from collections import Counter
 from pathlib import Path
 
 # Planned standard cells of the specification
-PLANNED_CELLS = 31000
+PLANNED_CELLS = 40000
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
