@@ -12,17 +12,23 @@ SCAN_DIR            := $(BUILD_DIR)/scan-sim
 SCAN_FAULT_DIR      := $(BUILD_DIR)/scan-sim-fault
 XCHECK_DIR          := $(BUILD_DIR)/xcheck
 XCHECK_FAULT_DIR    := $(BUILD_DIR)/xcheck-fault
+SCAN_FINAL_DIR      := $(BUILD_DIR)/scan-sim-final
+SCAN_FINAL_FAULT    := $(BUILD_DIR)/scan-sim-final-fault
+XCHECK_FINAL_DIR    := $(BUILD_DIR)/xcheck-final
+XCHECK_FINAL_FAULT  := $(BUILD_DIR)/xcheck-final-fault
+STITCH_REPORT       := $(PLACE_DIR)/place.log
 
 PLACE_NETLIST       := $(NETLIST_DIR)/place.v
 FUNCTIONAL_NETLIST  := $(NETLIST_DIR)/place_functional.v
 STAGES_NETLIST      := $(EQUIV_DIR)/stages/synth.v
 
 .PHONY: equiv equiv-place scan-sim scan-sim-fault xcheck xcheck-fault cells \
+        scan-sim-final scan-sim-final-fault xcheck-final xcheck-final-fault \
         model-tests signoff-function ci
 
 # ---- Placed netlist ---------------------------------------------------------
 
-$(PLACE_NETLIST) $(FUNCTIONAL_NETLIST) &: $(PLACE_DB) scripts/write_netlist.tcl
+$(PLACE_NETLIST) $(FUNCTIONAL_NETLIST) &: $(PLACE_DB) scripts/write_netlist.tcl flow/settings/route.tcl
 	@mkdir -p $(NETLIST_DIR)
 	NETLIST_DB=$(PLACE_DB) NETLIST_DIR=$(NETLIST_DIR) \
 	    $(call run_layout,scripts/write_netlist.tcl,$(NETLIST_DIR)/write.log)
@@ -54,25 +60,39 @@ equiv-place: $(FUNCTIONAL_NETLIST) $(STAGES_NETLIST) tools/equiv.tcl
 
 # ---- Scan shift -------------------------------------------------------------
 
-scan_sim = python3 scripts/scan_sim.py --stitch-report $(PLACE_DIR)/place.log --threads $(THREADS)
+# $(call scan_shift,NETLIST,STITCH_REPORT,FOLDER)
+scan_shift = python3 scripts/scan_sim.py --netlist $(1) --stitch-report $(2) --work $(3) --threads $(THREADS)
+
+# $(call scan_shift_fault,DB,NAME,STITCH_REPORT,FOLDER)
+# The simulation must fail a netlist of the database whose chains cross at
+# two flops.
+define scan_shift_fault
+	@rm -rf $(4)
+	@mkdir -p $(4)
+	NETLIST_DB=$(1) NETLIST_DIR=$(4) NETLIST_NAME=$(2) NETLIST_DAMAGE=tests/cases/scan_chain_damage.tcl \
+	    $(call run_layout,scripts/write_netlist.tcl,$(4)/write.log)
+	@grep '^scan damage' $(4)/write.log
+	@if $(call scan_shift,$(4)/$(2).v,$(3),$(4)/sim) > $(4)/scan_sim.log 2>&1; then \
+	    echo "the scan shift passed a netlist with two chain bits swapped"; exit 1; fi
+	@grep -q '^chain [0-9]*: expected' $(4)/scan_sim.log \
+	    || { tail -n 20 $(4)/scan_sim.log; echo "the scan shift did not run"; exit 1; }
+	@grep '^chain [0-9]*: expected' $(4)/scan_sim.log
+	@echo "the scan shift failed the damaged netlist as expected"
+endef
 
 scan-sim: $(PLACE_NETLIST)
-	$(scan_sim) --netlist $(PLACE_NETLIST) --work $(SCAN_DIR)
+	$(call scan_shift,$(PLACE_NETLIST),$(STITCH_REPORT),$(SCAN_DIR))
 
-# The simulation must fail a netlist whose chains cross at two flops.
 scan-sim-fault: $(PLACE_DB)
-	@rm -rf $(SCAN_FAULT_DIR)
-	@mkdir -p $(SCAN_FAULT_DIR)
-	NETLIST_DB=$(PLACE_DB) NETLIST_DIR=$(SCAN_FAULT_DIR) NETLIST_DAMAGE=tests/cases/scan_chain_damage.tcl \
-	    $(call run_layout,scripts/write_netlist.tcl,$(SCAN_FAULT_DIR)/write.log)
-	@grep '^scan damage' $(SCAN_FAULT_DIR)/write.log
-	@if $(scan_sim) --netlist $(SCAN_FAULT_DIR)/place.v --work $(SCAN_FAULT_DIR)/sim \
-	    > $(SCAN_FAULT_DIR)/scan_sim.log 2>&1; then \
-	    echo "the scan shift passed a netlist with two chain bits swapped"; exit 1; fi
-	@grep -q '^chain [0-9]*: expected' $(SCAN_FAULT_DIR)/scan_sim.log \
-	    || { tail -n 20 $(SCAN_FAULT_DIR)/scan_sim.log; echo "the scan shift did not run"; exit 1; }
-	@grep '^chain [0-9]*: expected' $(SCAN_FAULT_DIR)/scan_sim.log
-	@echo "the scan shift failed the damaged netlist as expected"
+	$(call scan_shift_fault,$(PLACE_DB),place,$(STITCH_REPORT),$(SCAN_FAULT_DIR))
+
+# No stage after placement restitches, so the routed netlist keeps the
+# chains of the stitch report.
+scan-sim-final: $(VIEWS)
+	$(call scan_shift,$(VIEWS),$(STITCH_REPORT),$(SCAN_FINAL_DIR))
+
+scan-sim-final-fault: $(ROUTE_DB)
+	$(call scan_shift_fault,$(ROUTE_DB),route,$(STITCH_REPORT),$(SCAN_FINAL_FAULT))
 
 # ---- Reset from power-up ----------------------------------------------------
 
@@ -84,11 +104,15 @@ KIT_MODELS          := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/ver
                        $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                        $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-# $(call run_xcheck,FOLDER,RTL)
+# $(call run_xcheck,FOLDER,SOURCES,OPTIONS)
 run_xcheck = mkdir -p $(1) \
     && printf '%s\n' $(2) $(KIT_MODELS) scripts/xcheck_tb.sv > $(1)/files.f \
-    && $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1)/files.f --top xcheck_tb --seed 1 \
+    && $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) $(3) -f $(1)/files.f --top xcheck_tb --seed 1 \
        > $(1)/sim.log 2>&1
+
+# A netlist runs on the kit's cell models with their specify blocks off, so
+# that the result depends on the logic alone, not on delays or timing checks.
+netlist_options = -nospecify
 
 no_macros = $(if $(SRAM_MACROS),,$(error design.json names no SRAM macros))
 
@@ -112,6 +136,42 @@ xcheck-fault: $(RTL_FILES) scripts/xcheck_tb.sv tests/cases/xcheck_unreset.patch
 	@grep -m 3 'dec_valid=[xz]' $(XCHECK_FAULT_DIR)/sim.log
 	@grep '^XCHECK' $(XCHECK_FAULT_DIR)/sim.log
 	@echo "the reset check failed the unreset copy as expected"
+
+# $(call xcheck_netlist,NETLIST,FOLDER)
+define xcheck_netlist
+	$(no_macros)
+	@rm -rf $(2)
+	$(call run_xcheck,$(2),$(1),$(netlist_options)) || { tail -n 20 $(2)/sim.log; exit 1; }
+	@grep -q '^XCHECK PASS' $(2)/sim.log || { tail -n 20 $(2)/sim.log; exit 1; }
+	@grep '^XCHECK' $(2)/sim.log
+endef
+
+# $(call xcheck_netlist_fault,NETLIST,FOLDER)
+# The simulation must fail a copy of the netlist in which the dec_valid
+# register has its reset tied off.
+define xcheck_netlist_fault
+	$(no_macros)
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	sed -f tests/cases/netlist_unreset.sed $(1) > $(2)/partition_engine.v
+	@diff $(1) $(2)/partition_engine.v > $(2)/damage.diff; \
+	    test "$$(grep -c '^>' $(2)/damage.diff)" = 1 \
+	    || { echo "the reset damage changed $$(grep -c '^>' $(2)/damage.diff) lines, not one"; exit 1; }
+	@sed -n 's/^> *\(.*\),$$/reset damage: dec_valid register with \1/p' $(2)/damage.diff
+	@if $(call run_xcheck,$(2),$(2)/partition_engine.v,$(netlist_options)); then \
+	    echo "the reset check passed a netlist with dec_valid unreset"; exit 1; fi
+	@grep -q 'dec_valid=[xz]' $(2)/sim.log \
+	    || { tail -n 20 $(2)/sim.log; echo "the reset check failed, but not on dec_valid"; exit 1; }
+	@grep -m 3 'dec_valid=[xz]' $(2)/sim.log
+	@grep '^XCHECK' $(2)/sim.log
+	@echo "the reset check failed the unreset netlist as expected"
+endef
+
+xcheck-final: $(VIEWS) scripts/xcheck_tb.sv
+	$(call xcheck_netlist,$(VIEWS),$(XCHECK_FINAL_DIR))
+
+xcheck-final-fault: $(VIEWS) scripts/xcheck_tb.sv tests/cases/netlist_unreset.sed
+	$(call xcheck_netlist_fault,$(VIEWS),$(XCHECK_FINAL_FAULT))
 
 # ---- Cell count -------------------------------------------------------------
 

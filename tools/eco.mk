@@ -1,13 +1,18 @@
 #------------------------------------------------------------------------------
 # eco.mk
-# Equivalence of the ECO netlist with the frozen RTL
+# Equivalence and simulations of the ECO revision
 #------------------------------------------------------------------------------
 
 ECO_EQUIV_DIR       := $(ECO_DIR)/equiv
 ECO_STAGES_NETLIST  := $(ECO_EQUIV_DIR)/stages/synth.v
 ECO_FUNCTIONAL      := $(ECO_ROUTE_DIR)/partition_engine_functional.v
+ECO_STITCH_REPORT   := $(ECO_BASE_DIR)/place/place.log
+ECO_SCAN_DIR        := $(ECO_DIR)/scan-sim
+ECO_SCAN_FAULT      := $(ECO_DIR)/scan-sim-fault
+ECO_XCHECK_DIR      := $(ECO_DIR)/xcheck
+ECO_XCHECK_FAULT    := $(ECO_DIR)/xcheck-fault
 
-.PHONY: eco-equiv
+.PHONY: eco-equiv eco-scan-sim eco-scan-sim-fault eco-xcheck eco-xcheck-fault
 
 # The frozen RTL is synthesized again with stages, and must give the base's
 # netlist byte for byte, so that the proof below is against the RTL that the
@@ -28,3 +33,19 @@ $(ECO_STAGES_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/equiv_s
 eco-equiv: $(ECO_DB) $(ECO_STAGES_NETLIST) tools/equiv.tcl
 	BUILD_DIR=$(ECO_DIR) EQUIV_FILE_LIST=$(ECO_EQUIV_DIR)/files.f \
 	    EQUIV_STAGES=$(ECO_EQUIV_DIR)/stages/stages tclsh tools/equiv.tcl eco $(ECO_FUNCTIONAL) scan
+
+# ---- Simulations ------------------------------------------------------------
+
+# The ECO does not restitch, so its chains are those of the base's stitch
+# report.
+eco-scan-sim: $(ECO_VIEWS)
+	$(call scan_shift,$(ECO_VIEWS),$(ECO_STITCH_REPORT),$(ECO_SCAN_DIR))
+
+eco-scan-sim-fault: $(ECO_DB)
+	$(call scan_shift_fault,$(ECO_DB),route,$(ECO_STITCH_REPORT),$(ECO_SCAN_FAULT))
+
+eco-xcheck: $(ECO_VIEWS) scripts/xcheck_tb.sv
+	$(call xcheck_netlist,$(ECO_VIEWS),$(ECO_XCHECK_DIR))
+
+eco-xcheck-fault: $(ECO_VIEWS) scripts/xcheck_tb.sv tests/cases/netlist_unreset.sed
+	$(call xcheck_netlist_fault,$(ECO_VIEWS),$(ECO_XCHECK_FAULT))
