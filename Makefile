@@ -167,21 +167,47 @@ $(ROUTE_DIR)/route.png: $(ROUTE_DB)
 
 # ---- Checks -----------------------------------------------------------------
 
-check-floorplan: $(PLACE_DB)
-	@mkdir -p $(CHECK_DIR)
-	CHECK_DB=$(PLACE_DB) $(call run_layout,scripts/check_floorplan.tcl,$(CHECK_DIR)/floorplan.log)
-	@grep -E '^(PASS|FAIL)' $(CHECK_DIR)/floorplan.log
+FINAL_DB := $(FINAL_DIR)/final.odb
 
-# The check must fail a damaged copy of the placed design, on each fault.
-check-floorplan-fault: $(PLACE_DB)
-	@mkdir -p $(CHECK_DIR)
-	@if CHECK_DB=$(PLACE_DB) CHECK_DAMAGE=tests/cases/floorplan_damage.tcl \
-	    $(layout_session) scripts/check_floorplan.tcl > $(CHECK_DIR)/fault.log 2>&1; then \
+.PHONY: check-floorplan-final check-floorplan-final-fault clock-report-final-fault \
+        final-checks final-checks-fault
+
+# The final database is written by the session of the views.
+$(FINAL_DB): $(VIEWS)
+	@test -f $@
+
+# $(call check_floorplan,DB,REVISION,NETLIST,LOG)
+check_floorplan = CHECK_DB=$(1) CHECK_REVISION=$(2) CHECK_NETLIST=$(3) \
+    $(call run_layout,scripts/check_floorplan.tcl,$(4)); grep -E '^(PASS|FAIL)' $(4)
+
+# $(call check_floorplan_fault,DB,REVISION,NETLIST,LOG)
+# The check must fail a damaged copy of the design, on each fault.
+define check_floorplan_fault
+	@mkdir -p $(dir $(4))
+	@if CHECK_DB=$(1) CHECK_REVISION=$(2) CHECK_NETLIST=$(3) CHECK_DAMAGE=tests/cases/floorplan_damage.tcl \
+	    $(layout_session) scripts/check_floorplan.tcl > $(4) 2>&1; then \
 	    echo "the floorplan check passed a damaged design"; exit 1; fi
 	@for item in keep-out macro-orientation layers; do \
-	    grep -q "^FAIL $$item" $(CHECK_DIR)/fault.log || { echo "no failure of $$item"; exit 1; }; done
-	@grep '^FAIL' $(CHECK_DIR)/fault.log
+	    grep -q "^FAIL $$item" $(4) || { tail -n 20 $(4); echo "no failure of $$item"; exit 1; }; done
+	@grep -q '^FAIL keep-out .*keepout_fault wire' $(4) || { echo "no wire found in the keep-out"; exit 1; }
+	@grep -q '^FAIL layers .*keepout_fault TopMetal2' $(4) || { echo "no wire found on TopMetal2"; exit 1; }
+	@grep '^FAIL' $(4)
 	@echo "the floorplan check failed the damaged design as expected"
+endef
+
+check-floorplan: $(PLACE_DB) $(NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	$(call check_floorplan,$(PLACE_DB),base,$(NETLIST),$(CHECK_DIR)/floorplan.log)
+
+check-floorplan-fault: $(PLACE_DB) $(NETLIST)
+	$(call check_floorplan_fault,$(PLACE_DB),base,$(NETLIST),$(CHECK_DIR)/fault.log)
+
+check-floorplan-final: $(FINAL_DB) $(NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	$(call check_floorplan,$(FINAL_DB),base,$(NETLIST),$(CHECK_DIR)/floorplan_final.log)
+
+check-floorplan-final-fault: $(FINAL_DB) $(NETLIST)
+	$(call check_floorplan_fault,$(FINAL_DB),base,$(NETLIST),$(CHECK_DIR)/fault_final.log)
 
 # The clock check runs on the tree with placement estimates, and on the
 # routed design with the slow and fast parasitics.
@@ -204,12 +230,36 @@ clock-report-fault: $(CTS_DB)
 	@grep '^FAIL' $(CHECK_DIR)/clock_fault.log
 	@echo "the clock check failed the 0.01 ns skew limit as expected"
 
+# $(call clock_report_fault,DB,SDC,VIEWS_DIR,LOG)
+# The check must fail the routed tree, with its parasitics, against a skew
+# limit that no tree meets.
+define clock_report_fault
+	@mkdir -p $(dir $(4))
+	@if CLOCK_DB=$(1) CLOCK_SDC=$(2) CLOCK_SPEF_SLOW=$(3)/partition_engine_slow.spef \
+	    CLOCK_SPEF_FAST=$(3)/partition_engine_fast.spef CLOCK_MAX_SKEW=0.01 \
+	    $(layout_session) scripts/clock_report.tcl > $(4) 2>&1; then \
+	    echo "the clock check passed a skew limit of 0.01 ns"; exit 1; fi
+	@grep -q '^clock report on .*, parasitics extracted' $(4) || { tail -n 20 $(4); echo "no parasitics read"; exit 1; }
+	@grep -q '^FAIL clk .* skew' $(4) || { tail -n 20 $(4); echo "no skew failure on clk"; exit 1; }
+	@grep '^FAIL' $(4)
+	@echo "the clock check failed the 0.01 ns skew limit as expected"
+endef
+
+clock-report-final-fault: $(VIEWS)
+	$(call clock_report_fault,$(ROUTE_DB),constraints/func.sdc,$(VIEWS_DIR),$(CHECK_DIR)/clock_route_fault.log)
+
+# Scan shift and reset simulation of the routed netlist, floorplan check of
+# the final database and the clock check of the tree and the routed design
+final-checks: scan-sim-final xcheck-final check-floorplan-final clock-report
+
+final-checks-fault: scan-sim-final-fault xcheck-final-fault check-floorplan-final-fault clock-report-final-fault
+
 early: $(PLACE_DB)
 	signoff run signoff/partition_engine.toml --early $(PLACE_DEF)
 
 # Sign-off of the routed base reads the synthesized netlist, the final DEF and
 # the merged GDS, as its configuration names them.
-signoff: $(NETLIST) $(FINAL_DEF) $(GDS) $(VIEWS) $(MODELS) $(TIMING) clock-report
+signoff: $(NETLIST) $(FINAL_DEF) $(GDS) $(VIEWS) $(MODELS) $(TIMING) final-checks final-checks-fault
 	signoff run signoff/partition_engine.toml
 	$(MAKE) --no-print-directory eco-signoff
 
@@ -335,9 +385,52 @@ eco-check-fault: $(ECO_DB) $(ECO_BASE_CELLS) $(ECO_CHECK_INPUTS) tests/cases/eco
 	@grep '^FAIL' $(ECO_CHECK_DIR)/fault.log
 	@echo "the ECO check failed the moved flop as expected"
 
+# The ECO revision keeps the base's synthesized netlist, and has the col_
+# pins in the upper third of the east edge. The floorplan check must find
+# them misplaced in either revision's database checked as the other one.
+ECO_FINAL_DB  := $(ECO_FINAL_DIR)/final.odb
+ECO_NETLIST   := $(ECO_BASE_DIR)/synth/synth.v
+
+.PHONY: eco-check-floorplan eco-check-floorplan-fault eco-clock-report eco-clock-report-fault \
+        eco-final-checks eco-final-checks-fault
+
+$(ECO_FINAL_DB): $(ECO_VIEWS)
+	@test -f $@
+
+eco-check-floorplan: $(ECO_FINAL_DB)
+	@mkdir -p $(ECO_CHECK_DIR)
+	$(call check_floorplan,$(ECO_FINAL_DB),eco,$(ECO_NETLIST),$(ECO_CHECK_DIR)/floorplan.log)
+
+eco-check-floorplan-fault: $(ECO_FINAL_DB)
+	$(call check_floorplan_fault,$(ECO_FINAL_DB),eco,$(ECO_NETLIST),$(ECO_CHECK_DIR)/floorplan_fault.log)
+	@for revision in base eco; do \
+	    if [ $$revision = eco ]; then db=$(ECO_BASE_DIR)/final/final.odb; else db=$(ECO_FINAL_DB); fi; \
+	    log=$(ECO_CHECK_DIR)/floorplan_as_$$revision.log; \
+	    if CHECK_DB=$$db CHECK_REVISION=$$revision CHECK_NETLIST=$(ECO_NETLIST) \
+	        $(layout_session) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "the floorplan check of the $$revision revision passed $$db"; exit 1; fi; \
+	    grep -q '^FAIL pin-sides .*col_' $$log || { tail -n 20 $$log; echo "no misplaced col_ pin in $$db"; exit 1; }; \
+	    grep '^FAIL' $$log; done
+	@echo "the floorplan check failed the damaged design and the col_ pins of the other revision as expected"
+
+eco-clock-report: $(ECO_VIEWS)
+	@mkdir -p $(ECO_CHECK_DIR)
+	CLOCK_DB=$(ECO_DB) CLOCK_SDC=eco/func.sdc CLOCK_SPEF_SLOW=$(ECO_VIEWS_DIR)/partition_engine_slow.spef \
+	    CLOCK_SPEF_FAST=$(ECO_VIEWS_DIR)/partition_engine_fast.spef \
+	    $(call run_layout,scripts/clock_report.tcl,$(ECO_CHECK_DIR)/clock_route.log)
+	@grep -E '^(PASS|FAIL)' $(ECO_CHECK_DIR)/clock_route.log
+
+eco-clock-report-fault: $(ECO_VIEWS)
+	$(call clock_report_fault,$(ECO_DB),eco/func.sdc,$(ECO_VIEWS_DIR),$(ECO_CHECK_DIR)/clock_route_fault.log)
+
+eco-final-checks: eco-scan-sim eco-xcheck eco-check-floorplan eco-clock-report
+
+eco-final-checks-fault: eco-scan-sim-fault eco-xcheck-fault eco-check-floorplan-fault eco-clock-report-fault
+
 # Sign-off of the ECO revision reads the base's synthesized netlist and
 # routed DEF, and the ECO's final DEF and GDS.
-eco-signoff: $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_VIEWS) $(ECO_MODELS) $(ECO_TIMING) eco-check eco-check-fault eco-equiv
+eco-signoff: $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_VIEWS) $(ECO_MODELS) $(ECO_TIMING) eco-check eco-check-fault eco-equiv \
+             eco-final-checks eco-final-checks-fault
 	signoff run signoff/partition_engine_eco.toml -D base=$(ECO_BASE_DIR) -D eco=$(ECO_DIR)
 
 include tools/eco.mk

@@ -54,6 +54,12 @@ Every port except ``dec_ready`` is driven or sampled by a flip-flop with no
 logic between flip-flop and pin. ``dec_ready`` enables the output register
 through ``dec_ready | ~dec_valid``.
 
+``scan_out`` carries chain data and is defined only while ``scan_en`` is 1.
+In function each bit shows the last flip-flop of its chain. Six chains end on
+flip-flops without a reset, so six bits of ``scan_out`` are unknown after a
+reset until the first shift. The top level must not use ``scan_out`` outside
+test.
+
 3 Stream formats
 ================
 

@@ -1,12 +1,22 @@
 #------------------------------------------------------------------------------
 # check_floorplan.tcl
-# Placed design against the floorplan and scan targets
+# Layout against the floorplan and scan targets
 #------------------------------------------------------------------------------
 
 source flow/settings/common.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 source flow/query.tcl
+
+# The base has the col_ pins on the north edge, the ECO revision in the upper
+# third of the east edge.
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
+if {$revision ni {base eco}} {
+    error "CHECK_REVISION is '$revision', not base or eco"
+}
+if {![info exists ::env(CHECK_NETLIST)] || ![file isfile $::env(CHECK_NETLIST)]} {
+    error "CHECK_NETLIST must name the synthesized netlist"
+}
 
 read_db $::env(CHECK_DB)
 read_liberty $slow_lib
@@ -18,6 +28,7 @@ if {[info exists ::env(CHECK_DAMAGE)]} { source $::env(CHECK_DAMAGE) }
 
 set block    [ord::get_db_block]
 set failures 0
+puts "floorplan check of the $revision revision on $::env(CHECK_DB)"
 
 proc verdict {ok name detail} {
     global failures
@@ -42,19 +53,43 @@ set ratio [expr {$die_width / $die_height}]
 verdict [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] outline \
     [format "%.1f x %.1f um, ratio %.3f" $die_width $die_height $ratio]
 
-set cell_area 0.0
+proc master_area {master} {
+    expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}
+}
+
+# Synthesized cells, every flop at the area of its scan twin, and the macros
+set twin [dict create {*}$scan_twins]
+set synthesized_area  0.0
+set synthesized_cells 0
+set channel [open $::env(CHECK_NETLIST)]
+while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*(\S+)\s+\S+\s*\(} $line -> name]} continue
+    if {[dict exists $twin $name]} { set name [dict get $twin $name] }
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} continue
+    set synthesized_area [expr {$synthesized_area + [master_area $master]}]
+    incr synthesized_cells
+}
+close $channel
+if {$synthesized_cells == 0} {
+    error "no library cell found in $::env(CHECK_NETLIST)"
+}
+
+# Cells of the layout itself, fillers aside, for comparison only
+set layout_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    if {[$master getType] ne "CORE_SPACER"} { set layout_area [expr {$layout_area + [master_area $master]}] }
 }
+
 set core_x0 [to_um [$core xMin]]
 set core_y0 [to_um [$core yMin]]
 set usable [expr {[to_um [$core dx]] * [to_um [$core dy]] \
                   - max(0.0, $keepout_side - $core_x0) * max(0.0, $keepout_side - $core_y0)}]
-set utilization [expr {$cell_area / $usable}]
-# Placement repair adds buffers on top of the synthesized cells.
-verdict [expr {$utilization >= $target_utilization - 0.005 && $utilization <= $target_utilization + 0.07}] \
-    utilization [format "%.1f %% of the core less the keep-out" [expr {100 * $utilization}]]
+set utilization [expr {$synthesized_area / $usable}]
+verdict [expr {abs($utilization - $target_utilization) <= 0.005}] utilization \
+    [format "%.1f %% of the core less the keep-out for %d synthesized cells, %.1f %% with the cells in the layout" \
+        [expr {100 * $utilization}] $synthesized_cells [expr {100 * $layout_area / $usable}]]
 
 # ---- Keep-out ---------------------------------------------------------------
 
@@ -69,6 +104,21 @@ foreach net [$block getNets] {
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {[overlaps $box 0 0 $keepout_side $keepout_side]} { lappend intruders "[$net getName] strap" }
+        }
+    }
+}
+
+# Routed wires are taken shape by shape where the wire reaches the keep-out.
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || ![overlaps [$wire getBBox] 0 0 $keepout_side $keepout_side]} continue
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+        if {[overlaps $shape 0 0 $keepout_side $keepout_side]} {
+            lappend intruders "[$net getName] wire"
+            break
         }
     }
 }
@@ -142,11 +192,16 @@ set gap_east     [lindex [bbox_um [macro_instance u_decision_queue]] 0]
 set upper_third_low [expr {$upper_third * $die_height}]
 
 # Group, ports, edge, layers and the range along the edge
+if {$revision eq "eco"} {
+    set collocated_rule [list east {Metal3} $upper_third_low $die_height]
+} else {
+    set collocated_rule [list north {Metal2 Metal4} [expr {$die_width - $collocated_reach}] $die_width]
+}
 set pin_rules [list \
     sad     {sad_*}                         west  {Metal3}        $band_low $band_top \
     cmd     {cmd_* ms_clk ms_rst_n}         west  {Metal3}        $keepout_side $column_low \
     dec     {dec_*}                         east  {Metal3}        0 $upper_third_low \
-    col     {col_*}                         north {Metal2 Metal4} [expr {$die_width - $collocated_reach}] $die_width \
+    col     {col_*}                         {*}$collocated_rule \
     scan    {scan_* test_mode rst_n}        south {Metal2 Metal4} $keepout_side $die_width \
     clk     {clk}                           south {Metal2 Metal4} $gap_west $gap_east]
 
@@ -169,7 +224,9 @@ foreach bterm [$block getBTerms] {
         break
     }
     if {!$matched} { lappend misplaced "$name has no rule" }
-    if {$edge eq "east" && $along > $upper_third_low} { lappend misplaced "$name in the east upper third" }
+    if {$edge eq "east" && $along > $upper_third_low && !($revision eq "eco" && $matched && $group eq "col")} {
+        lappend misplaced "$name in the east upper third"
+    }
 }
 verdict [expr {[llength $misplaced] == 0}] pin-sides "[llength $placed_pins] pins, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
 
@@ -207,6 +264,27 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+
+# Routed wires and their vias stay on Metal1 to Metal5
+set top_level [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+        if {![$shape isVia]} {
+            set layer [$shape getTechLayer]
+        } elseif {[$shape getTechVia] ne "NULL"} {
+            set layer [[$shape getTechVia] getTopLayer]
+        } else {
+            set layer [[$shape getVia] getTopLayer]
+        }
+        if {[$layer getRoutingLevel] > $top_level} {
+            lappend high_shapes "[$net getName] [$layer getName]"
+            break
+        }
+    }
+}
 verdict [expr {$signal_layers eq "Metal1-Metal5" && [llength $high_shapes] == 0}] layers \
     "signals $signal_layers, [llength $high_shapes] shapes off their layers [lrange [lsort -unique $high_shapes] 0 4]"
 
@@ -216,7 +294,9 @@ set scan_masters [lmap {plain scan} $scan_twins { set scan }]
 set domain_of    [scan_domains [lmap {clock count first} $scan_chains { set clock }] $scan_masters]
 set crossing     [crossing_flops $domain_of]
 
-# Scan inputs and ports that a net feeds, looking through buffers
+# Scan inputs and ports that a net feeds, looking through cells with one
+# input and one output. Hold repair puts delay cells into the links, and a
+# chain may end on a flop whose output passes inverters on its way out.
 proc scan_sinks {net} {
     set sinks {}
     foreach bterm [$net getBTerms] {
@@ -225,14 +305,20 @@ proc scan_sinks {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
+        set master [$inst getMaster]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             lappend sinks [list flop $inst]
-        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend sinks {*}[scan_sinks [$out getNet]]
-                }
-            }
+            continue
+        }
+        if {[$master isBlock] || [$master isSequential]} continue
+        set inputs  0
+        set outputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} { incr inputs }
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend outputs [$pin getNet] }
+        }
+        if {$inputs == 1 && [llength $outputs] == 1} {
+            lappend sinks {*}[scan_sinks [lindex $outputs 0]]
         }
     }
     return $sinks
@@ -259,6 +345,7 @@ foreach {clock count first} $scan_chains {
                 set net [[$last findITerm Q] getNet]
             } else {
                 set end [lindex $ports 0 1]
+                if {[lsearch -exact -index 1 $ports "scan_out\[$index\]"] >= 0} { set end "scan_out\[$index\]" }
                 break
             }
         }

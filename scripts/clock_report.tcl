@@ -8,12 +8,13 @@ source flow/query.tcl
 
 set max_skew     [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : 0.6}]
 set max_latency  [expr {[info exists ::env(CLOCK_MAX_LATENCY)] ? $::env(CLOCK_MAX_LATENCY) : 2.7}]
+set sdc          [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/func.sdc"}]
 
 # ---- Design -----------------------------------------------------------------
 
 source flow/corners.tcl
 read_db $::env(CLOCK_DB)
-read_sdc constraints/func.sdc
+read_sdc $sdc
 source $rc_script
 set_propagated_clock [all_clocks]
 

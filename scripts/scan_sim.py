@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 #------------------------------------------------------------------------------
 # scan_sim.py
-# Scan shift simulation of the placed netlist
+# Scan shift simulation of a stitched netlist
 #------------------------------------------------------------------------------
 
 import argparse
@@ -32,6 +32,8 @@ def run(command, log, cwd=ROOT):
 # ---- Chain lengths ----------------------------------------------------------
 
 def stitch_report(path):
+    if not Path(path).is_file():
+        fail(f"no stitch report {path}")
     chains = {}
     for line in Path(path).read_text().splitlines():
         match = STITCH_LINE.match(line)

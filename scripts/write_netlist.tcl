@@ -1,9 +1,12 @@
 #------------------------------------------------------------------------------
 # write_netlist.tcl
-# Verilog netlists of the placed, stitched design
+# Verilog netlists of the stitched design
 #------------------------------------------------------------------------------
 
-set netlist_dir $::env(NETLIST_DIR)
+source flow/settings/route.tcl
+
+set netlist_dir   $::env(NETLIST_DIR)
+set netlist_name  [expr {[info exists ::env(NETLIST_NAME)] ? $::env(NETLIST_NAME) : "place"}]
 file mkdir $netlist_dir
 
 read_db $::env(NETLIST_DB)
@@ -14,7 +17,8 @@ if {[info exists ::env(NETLIST_DAMAGE)] && $::env(NETLIST_DAMAGE) ne ""} {
 
 # ---- Whole netlist ----------------------------------------------------------
 
-write_verilog $netlist_dir/place.v
+# Fillers are left out, as in the routed netlist of the views
+write_verilog -remove_cells $fill_cells $netlist_dir/$netlist_name.v
 
 # ---- Functional copy --------------------------------------------------------
 
@@ -29,6 +33,6 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {$removed == 0} {
-    error "the placed design has no scan_out port"
+    error "the design has no scan_out port"
 }
-write_verilog $netlist_dir/place_functional.v
+write_verilog -remove_cells $fill_cells $netlist_dir/${netlist_name}_functional.v

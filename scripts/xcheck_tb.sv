@@ -60,11 +60,18 @@ module xcheck_tb;
 
     // ---- Control outputs -----------------------------------------------------
 
-    wire [11:0] control = {sad_ready, cmd_ready, col_ready, dec_valid, scan_out};
+    // scan_out carries chain data and is defined only in shift mode. After a
+    // reset in function it shows the last flop of each chain, which may have
+    // no reset, so it is reported but not judged.
+    wire [3:0]  control = {sad_ready, cmd_ready, col_ready, dec_valid};
     bit         checking = 1'b0;
     int         unknown_samples = 0;
+    logic [7:0] scan_out_unknown = 8'd0;
 
     task automatic check_control(input string edge_name);
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+            if ($isunknown(scan_out[bit_index]))
+                scan_out_unknown[bit_index] = 1'b1;
         if ($isunknown(control)) begin
             unknown_samples++;
             if (unknown_samples <= 10)
@@ -98,6 +105,7 @@ module xcheck_tb;
         @(negedge clk);
         check_control("run");
 
+        $display("XCHECK NOTE: scan_out bits unknown at some sample after reset: %b", scan_out_unknown);
         if (unknown_samples == 0)
             $display("XCHECK PASS: control outputs known for %0d cycles after reset", RUN_CYCLES);
         else

@@ -15,6 +15,10 @@ set scan_flops [lsort $scan_flops]
 set first  [[ord::get_db_block] findInst [lindex $scan_flops 0]]
 set second [[ord::get_db_block] findInst [lindex $scan_flops [expr {[llength $scan_flops] / 2}]]]
 
+# The ECO marks every flop dont_touch, which bars the swap below.
+$first setDoNotTouch 0
+$second setDoNotTouch 0
+
 set first_pin   [$first findITerm SCD]
 set second_pin  [$second findITerm SCD]
 set first_net   [$first_pin getNet]
