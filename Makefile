@@ -260,7 +260,7 @@ early: $(PLACE_DB)
 # Sign-off of the routed base reads the synthesized netlist, the final DEF and
 # the merged GDS, as its configuration names them.
 signoff: $(NETLIST) $(FINAL_DEF) $(GDS) $(VIEWS) $(MODELS) $(TIMING) final-checks final-checks-fault
-	signoff run signoff/partition_engine.toml
+	signoff run signoff/partition_engine.toml -D handoff=$(HANDOFF_DIR)
 	$(MAKE) --no-print-directory eco-signoff
 
 include tools/checks.mk
@@ -431,6 +431,7 @@ eco-final-checks-fault: eco-scan-sim-fault eco-xcheck-fault eco-check-floorplan-
 # routed DEF, and the ECO's final DEF and GDS.
 eco-signoff: $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_VIEWS) $(ECO_MODELS) $(ECO_TIMING) eco-check eco-check-fault eco-equiv \
              eco-final-checks eco-final-checks-fault
-	signoff run signoff/partition_engine_eco.toml -D base=$(ECO_BASE_DIR) -D eco=$(ECO_DIR)
+	signoff run signoff/partition_engine_eco.toml -D base=$(ECO_BASE_DIR) -D eco=$(ECO_DIR) -D handoff=$(HANDOFF_DIR)
 
 include tools/eco.mk
+include handoff.mk

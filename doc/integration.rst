@@ -6,68 +6,289 @@ integration.rst -- notes for chip integration
 =======
 
 ``partition_engine`` is a flat hard block in IHP SG13G2 with nine SRAM
-macros. It is delivered in two revisions, base and ECO, which differ only in
-the ``col_`` pin placement and in the budgets of the ``dec_`` and ``col_``
-ports. Both revisions have the same outline, power pins and clock entry
-points.
+macros. Its outline is 2291.52 x 1636.74 um. It is delivered in two
+revisions, base and ECO, which differ only in the ``col_`` pin placement and
+in the budgets of the ``dec_`` and ``col_`` ports. Both revisions have the
+same outline, keep-out, power pins, clock entry points and clock tree.
 
-2 Views
-=======
+2 Hand-off views
+================
 
-Each revision is handed over as the views listed below. ``make views`` builds
-them from the routed database.
+``make handoff`` builds both revisions and gathers their views in
+``build/handoff/base`` and ``build/handoff/eco``. From a clean build it runs
+the whole flow, first the base revision and then the ECO on the routed base.
+The variable ``HANDOFF_DIR`` moves the output folder.
 
-===============  ==============================================================
-View             Content
-===============  ==============================================================
-GDS              Layout merged with the SRAM and standard-cell layouts
-LEF              Abstract with pins, obstructions on Metal1 to TopMetal1
-Liberty          Timing model at the slow, typical and fast corners, each
-                 written in a session with only that corner loaded
-Netlist          Verilog of the routed block, scan included
-SPEF             Parasitics at the slow, typical and fast corners
-SDC              The block's constraints by mode (``func``, ``shift``)
-===============  ==============================================================
+Each revision folder holds the files listed below. The corners are slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The fast
+views take the kit's SRAM views at -55 C, which is the only fast SRAM
+corner that the kit ships.
+
+=================================  ==========  ==========================================
+File                               Corner      Use at the top level
+=================================  ==========  ==========================================
+``partition_engine.gds``           --          Merged into the chip layout for streaming,
+                                               DRC and LVS. It holds the SRAM and cell
+                                               layouts.
+``partition_engine.lef``           --          Abstract for floorplan, placement, power
+                                               grid and routing (pins, obstructions)
+``partition_engine_slow.lib``      slow        Setup and clock-to-output of the block as
+                                               a macro in the top's timing
+``partition_engine_typical.lib``   typical     Nominal timing of the block as a macro
+``partition_engine_fast.lib``      fast        Hold and early clock-to-output of the
+                                               block as a macro
+``partition_engine.v``             --          Routed netlist, scan included, for flat
+                                               chip timing, chip LVS and gate-level
+                                               simulation
+``partition_engine_slow.spef``     slow        Parasitics for flat chip timing with the
+                                               netlist, capacitance 1.12 of nominal
+``partition_engine_typical.spef``  typical     The same at nominal capacitance
+``partition_engine_fast.spef``     fast        The same at 0.88 of nominal capacitance
+``partition_engine_func.sdc``      --          The block's functional constraints, for
+                                               timing the netlist inside the chip and as
+                                               the record of the port budgets
+``partition_engine_shift.sdc``     --          The block's scan shift constraints, used
+                                               the same way
+=================================  ==========  ==========================================
+
+The SDC files are written flat from the extracted block, so the port delays
+name their reference register inside the block (section 7). Those of the ECO
+revision come from its own constraints, ``eco/func.sdc`` and
+``eco/shift.sdc``.
+
+Each Liberty model is written in a session with only its corner loaded,
+because with several corners the fast model took the slow clock-to-output
+times. ``make handoff`` checks every clock-to-output table of the three
+models. The fast value must lie below the typical one, which lies below the
+slow one, and at most at 80% of the slow value. In both revisions the
+largest fast share is 42.5% (``cmd_ready``). Each clock-to-output arc is
+given twice, and the timing group with an ``sdf_cond`` holds the early times.
+
+The LEF and the three Liberty models of each revision are also committed,
+in ``views/base`` and ``views/eco``, with a first line that names their
+generator. ``make handoff-views`` copies them from the hand-off folder, and
+the sign-off check ``rebuilt`` fails if a committed view differs from the
+built one.
 
 3 Placement at the top level
 ============================
 
 The block must be placed with its south-west corner against the fuse bank,
-which occupies the block's keep-out (one fifth of the die width on a side).
-The keep-out holds no cell, wire or strap of the block. TopMetal2 over the
-block belongs to the top level. The block's supply pins (VDD, VSS) are
-TopMetal1 straps across the whole height. The top level feeds them from
-TopMetal2 and must budget its own IR drop so that the sum stays within the
-chip's limit, because the drops of the levels add.
+which occupies the block's keep-out, a square of 458.4 um from (0, 0) to
+(458.4, 458.4). The layout has placement and routing blockages there on
+every layer from Metal1 to TopMetal2, and holds no cell, wire or strap of
+the block. The top level may place the fuse bank and route its own wires
+on any layer inside the keep-out. The block's own routing stops at Metal5,
+and TopMetal1 carries only its supply straps, so TopMetal2 over the block
+belongs to the top level.
 
-4 Ports and budgets
+The abstract shows the same. Its obstructions cover the outline less the
+keep-out on every layer from Metal1 to TopMetal1, as two rectangles a layer,
+and it has none on TopMetal2. The keep-out's own blockages stay in the
+block's DEF but are left out of the abstract, because they only
+keep the block's router out of the corner.
+
+4 Pins
+======
+
+Every signal pin is a rectangle of 0.20 x 0.72 um at the die edge, on Metal3
+on the west and east edges and on Metal4 on the south and north edges. Pins
+lie 1.68 um apart on the west and east edges. On the south and north edges
+they lie on the 0.48 um track grid, alternately 1.44 and 1.92 um apart.
+The pins of the base revision are listed below by signal. The range gives
+the pin centres along the edge, as y on the west and east edges and as x on
+the south and north edges (``make handoff-pins``).
+
+=================  ===  ====  =====  ======  ===================
+Signal             Dir  Pins  Edge   Layer   Range (um)
+=================  ===  ====  =====  ======  ===================
+``ms_clk``         in   1     west   Metal3  685.02
+``ms_rst_n``       in   1     west   Metal3  686.70
+``cmd_valid``      in   1     west   Metal3  688.38
+``cmd_ready``      out  1     west   Metal3  690.06
+``cmd_data``       in   64    west   Metal3  691.74 to 797.58
+``sad_valid``      in   1     west   Metal3  1249.92
+``sad_ready``      out  1     west   Metal3  1251.60
+``sad_data``       in   128   west   Metal3  1253.28 to 1466.64
+``dec_valid``      out  1     east   Metal3  600.18
+``dec_ready``      in   1     east   Metal3  601.86
+``dec_data``       out  64    east   Metal3  603.54 to 709.38
+``col_valid``      in   1     north  Metal4  2226.24
+``col_ready``      out  1     north  Metal4  2227.68
+``col_data``       in   32    north  Metal4  2229.60 to 2281.44
+``scan_en``        in   1     south  Metal4  1275.84
+``test_mode``      in   1     south  Metal4  1277.28
+``scan_in``        in   8     south  Metal4  1279.20 to 1290.72
+``clk``            in   1     south  Metal4  1292.64
+``rst_n``          in   1     south  Metal4  1294.08
+``scan_out``       out  8     south  Metal4  1296.00 to 1307.52
+=================  ===  ====  =====  ======  ===================
+
+Bus bits run in index order from the start of each range, eastwards on the
+south and north edges and upwards on the west and east edges. The ECO
+revision moves the collocated pins to the upper third of the east edge, as
+the table below gives. Its other pins are those of the base revision.
+
+=================  ===  ====  =====  ======  ===================
+Signal             Dir  Pins  Edge   Layer   Range (um)
+=================  ===  ====  =====  ======  ===================
+``col_data``       in   32    east   Metal3  1390.62 to 1442.70
+``col_ready``      out  1     east   Metal3  1444.38
+``col_valid``      in   1     east   Metal3  1446.06
+=================  ===  ====  =====  ======  ===================
+
+5 Power
+=======
+
+The supply pins are TopMetal1 straps, 6.00 um wide at a pitch of 100 um,
+which run across the whole height except over the keep-out. Both revisions
+have the straps listed below. The top level joins them from TopMetal2.
+
+======  ======  ==================  ===================
+Pin     Straps  x of strap edges    y (um)
+======  ======  ==================  ===================
+VDD     4       87.08 to 387.08     460.04 to 1636.74
+VDD     18      487.08 to 2187.08   0 to 1636.74
+VSS     5       37.08 to 437.08     460.04 to 1636.74
+VSS     18      537.08 to 2237.08   0 to 1636.74
+======  ======  ==================  ===================
+
+The pins also hold two short pieces that need no connection of their own,
+VDD at x 26.00 from y 1088.42 to 1626.03 and VSS at x 1275.44 from y 10.71 to
+80.01.
+
+The block's static IR drop is 0.089% of the supply (1.07 mV) in sign-off
+runs ``so-base4`` and ``eco-record``. The drops of the levels add, so the
+top level must keep its own drop to the block's pins within the chip's
+limit less this share.
+
+6 Clocks and resets
 ===================
 
-Port budgets are given as a share of the period of the port's clock,
-measured from the mean clock arrival at the block's registers.
+``clk`` enters on the south edge at x 1292.64 and ``ms_clk`` on the west edge
+at y 685.02. The two clocks are asynchronous, and no path between them is
+timed other than the bounded crossings inside the block. The clock tree is
+the same in both revisions.
 
-==========================  =========  =========  =====================
-Port group                  Clock      Base       ECO
-==========================  =========  =========  =====================
-``sad_``, ``cmd_``          ms_clk     45%        45%
-``dec_``                    clk        40%        50%
-``col_``                    clk        40%        50%
-==========================  =========  =========  =====================
+The insertion delay from each clock port to the block's registers is given
+below. The range is that of the clock check on the routed base with the
+flow's parasitics (``make clock-report``). The mean is that of sign-off,
+which extracts the layout on its own, in runs ``so-base4`` and
+``eco-record``, which agree to 1 ps.
 
-Every port except ``dec_ready`` is registered at the pin. ``dec_ready``
-enables the output register through one gate (``dec_ready | ~dec_valid``).
+==========  =======  ======================  ==================
+Clock       Corner   Registers, range (ns)   Sign-off mean (ns)
+==========  =======  ======================  ==================
+``clk``     slow     2.092 to 2.317          2.252
+``clk``     typical  --                      1.454
+``clk``     fast     0.886 to 0.974          1.008
+``ms_clk``  slow     1.300 to 1.406          1.419
+``ms_clk``  typical  --                      0.914
+``ms_clk``  fast     0.545 to 0.594          0.623
+==========  =======  ======================  ==================
 
-5 Clocks and resets
+The SRAM clock pins of ``clk`` lie from 2.093 to 2.306 ns at the slow
+corner and from 0.901 to 0.970 ns at the fast corner. The timing models
+count this delay into every arc, so the top level treats each clock pin as
+a sink whose registers lie behind it by the insertion delay. Its tree must
+reach the block's clock pins that much earlier than the registers that
+exchange data with the block. Otherwise each input must be held after the
+edge at the clock pin for its hold arc in section 8, up to 1.72 ns.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, as the table below gives. A reset must be
+held for at least 8 cycles of each clock, both clocks running, which is
+80 ns at the functional clocks and 320 ns at the scan shift clock.
+
+============  ====================  ==========  ===================================
+Reset         Pin                   Released    Path from the port
+============  ====================  ==========  ===================================
+``rst_n``     south, x 1294.08      ``clk``     one ``clk`` period at most, no hold
+``ms_rst_n``  west, y 686.70        ``ms_clk``  one ``ms_clk`` period at most, no hold
+============  ====================  ==========  ===================================
+
+The motion-store fabric shares the core's reset, so that its collocated
+stream restarts at a whole group after ``rst_n``.
+
+7 Ports and budgets
 ===================
 
-``clk`` enters at the middle of the south edge and ``ms_clk`` on the west
-edge. The two clocks are asynchronous, and no path between them is timed
-other than the bounded crossings inside the block. Each reset is asserted
-asynchronously and must be held for at least 8 cycles of each clock, both
-clocks running. The motion-store fabric shares the core's reset, so that its
-collocated stream restarts at a whole group after ``rst_n``.
+Port budgets are a share of the period of the port's clock. Each input
+budget is the latest arrival and each output budget the latest required
+time, counted from the mean clock arrival at the block's registers. In the
+SDC files that arrival is the register named by ``-reference_pin``. The
+minimum delays are 0 on every port, from the same reference. The budgets of
+each revision are listed below for the functional mode, at 8.333 ns for
+``clk`` and 10.0 ns for ``ms_clk``.
 
-6 Test
+==========================  =========  ==============  ==============
+Port group                  Clock      Base            ECO
+==========================  =========  ==============  ==============
+``sad_``, ``cmd_``          ms_clk     45%, 4.500 ns   45%, 4.500 ns
+``dec_``                    clk        40%, 3.333 ns   50%, 4.167 ns
+``col_``                    clk        40%, 3.333 ns   50%, 4.167 ns
+``scan_in``, ``scan_out``   chain's    40%             40%
+==========================  =========  ==============  ==============
+
+The scan shift mode keeps the same shares of its 40 ns period. Every input
+is taken as driven by ``sg13g2_buf_4`` and every output as loaded with
+20 fF. Every port except ``dec_ready`` is registered at the pin.
+``dec_ready`` enables the output register through one gate
+(``dec_ready | ~dec_valid``).
+
+8 Timing models against the block
+=================================
+
+Each revision's slow model and abstract were read as a macro in a top level
+that wires every pin of the block to a port of the same name, and timed in
+the functional mode with that revision's constraints. The same arcs were
+taken from the routed block with its slow parasitics. Each arc counts from
+the clock edge at the block's clock port, and data from the data port.
+Setup is the data delay plus the register's setup time less the capture
+clock's latency, hold is the latency plus the hold time less the data
+delay, and clock-to-output is the arrival at the output port.
+
+The arcs of one input and one output of each interface are listed below, in
+ns. They were made by ``make handoff-compare`` with ``HANDOFF_DIR`` set to
+``build/ho-dev/handoff``, from the recorded layouts of ``so-base4`` and
+``eco-record``, on the tree of commit 1a606d5 with the hand-off make include
+and its scripts.
+
+=================  ====================  ========  ========  ========  ========
+Port               Arc                   Base      Base      ECO       ECO
+                                         model     block     model     block
+=================  ====================  ========  ========  ========  ========
+``sad_data[0]``    setup                 -0.1619   -0.1556   -0.1619   -0.1556
+``sad_data[0]``    hold                  0.4852    0.4782    0.4852    0.4782
+``sad_ready``      clock-to-output max   2.5296    2.5218    2.5296    2.5218
+``sad_ready``      clock-to-output min   2.2219    2.2156    2.2219    2.2156
+``cmd_data[0]``    setup                 -0.3755   -0.3692   -0.3755   -0.3692
+``cmd_data[0]``    hold                  0.6732    0.6662    0.6732    0.6662
+``cmd_ready``      clock-to-output max   2.4274    2.4193    2.4274    2.4193
+``cmd_ready``      clock-to-output min   2.1711    2.1648    2.1711    2.1648
+``dec_ready``      setup                 0.5316    0.5330    0.5316    0.5330
+``dec_ready``      hold                  1.4856    1.4841    1.4856    1.4841
+``dec_data[0]``    clock-to-output max   3.0852    3.0834    3.0852    3.0834
+``dec_data[0]``    clock-to-output min   2.7704    2.7690    2.7704    2.7690
+``col_data[0]``    setup                 -1.2164   -1.2151   -1.3461   -1.3448
+``col_data[0]``    hold                  1.6132    1.6117    1.7226    1.7211
+``col_ready``      clock-to-output max   3.3977    3.3961    3.3373    3.3356
+``col_ready``      clock-to-output min   2.9984    2.9970    2.9523    2.9510
+=================  ====================  ========  ========  ========  ========
+
+No arc differs by more than 5%. The largest share is 4.0%, 6.3 ps on the
+setup arc of ``sad_data[0]``. Every arc on ``ms_clk`` differs by 6 to 8 ps,
+and every arc on ``clk`` by 1 to 2 ps. The model gives each clock pin its
+whole net as one capacitance (61 fF on ``ms_clk``, 20 fF on ``clk``). The
+driver at the top level therefore sees a larger load than through the
+resistive net inside the block, and gives a later and slower edge (0.082
+against 0.077 ns on ``ms_clk``). With the later clock the model's setup arcs
+are up to 6.3 ps short, and its clock-to-output up to 8.1 ps long, which is
+optimistic for setup into the block and for hold at the top level's
+receiving registers. Paths of the ``sad_`` and ``cmd_`` interfaces need
+10 ps of margin at the top level for both.
+
+9 Test
 ======
 
 Scan uses eight chains, ``scan_in[5:0]`` and ``scan_out[5:0]`` on ``clk`` and

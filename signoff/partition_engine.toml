@@ -5,6 +5,10 @@
 include = "signoff/partition_engine.limits.toml"
 design  = "design.json"
 
+# The hand-off folder, which a development run can move
+[vars]
+handoff = "build/handoff"
+
 # ---- Layout of the base revision --------------------------------------------
 
 [files]
@@ -119,6 +123,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ---- Committed views --------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/base/partition_engine.lef"
+built     = "$handoff/base/partition_engine.lef"
+
+[[rebuilt]]
+committed = "views/base/partition_engine_slow.lib"
+built     = "$handoff/base/partition_engine_slow.lib"
+
+[[rebuilt]]
+committed = "views/base/partition_engine_typical.lib"
+built     = "$handoff/base/partition_engine_typical.lib"
+
+[[rebuilt]]
+committed = "views/base/partition_engine_fast.lib"
+built     = "$handoff/base/partition_engine_fast.lib"
 
 # ---- Faults -----------------------------------------------------------------
 

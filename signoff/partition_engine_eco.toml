@@ -5,10 +5,12 @@
 include = "signoff/partition_engine.limits.toml"
 design  = "design.json"
 
-# The base's build folder and the ECO's, which a development run can move
+# The base's build folder, the ECO's and the hand-off folder, which a
+# development run can move
 [vars]
-base = "build/partition_engine"
-eco  = "build/partition_engine/eco"
+base    = "build/partition_engine"
+eco     = "build/partition_engine/eco"
+handoff = "build/handoff"
 
 # ---- Layout of the ECO revision ---------------------------------------------
 
@@ -138,6 +140,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ---- Committed views --------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/eco/partition_engine.lef"
+built     = "$handoff/eco/partition_engine.lef"
+
+[[rebuilt]]
+committed = "views/eco/partition_engine_slow.lib"
+built     = "$handoff/eco/partition_engine_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco/partition_engine_typical.lib"
+built     = "$handoff/eco/partition_engine_typical.lib"
+
+[[rebuilt]]
+committed = "views/eco/partition_engine_fast.lib"
+built     = "$handoff/eco/partition_engine_fast.lib"
 
 # ---- Faults -----------------------------------------------------------------
 
