@@ -8,7 +8,7 @@ design_review.rst -- faults found in the plan and their cover
 The plan was reviewed against the requirements before design work, by
 readers who had no part in it. Each fault below was shown with a failing
 case. A second set of cases (R2-1 to R2-5) came from a later reading of the
-plan. The table gives the case, its severity, the fix or the reason for none,
+plan, and a third (R3-1 to R3-5) from a reading of the landed design. The table gives the case, its severity, the fix or the reason for none,
 and the test or run that covers it. Runs are the testbench runs of
 ``design.json`` (``test=...``) and the flow's own checks.
 
@@ -71,4 +71,29 @@ R2-4   Partial bottom CTU row of a 1080-line     high      Picture height in the
        picture coded as full CTUs                          forced splits, outside CUs not coded
 R2-5   Configuration sent after a core reset is  medium    Configuration packets are never dropped     Run ``test=core_reset`` (packet right
        dropped by the realignment                          by the realignment                          before the first accepted CTU)
+=====  ========================================  ========  ==========================================  ==========================================
+
+4 Third reading
+===============
+
+The findings of the reading of the landed design are listed below. They
+concern the documents and the layout's evidence, not the function.
+
+=====  ========================================  ========  ==========================================  ==========================================
+Item   Finding                                   Severity  Fix                                         Cover
+=====  ========================================  ========  ==========================================  ==========================================
+R3-1   DR-7 named a run ``test=paced`` that the  low       DR-7 names ``test=long``; every cover in    Runs of ``design.json`` (11), read against
+       bench does not have                                 this table and in the testbench notes       both tables
+                                                           names a run of ``design.json``
+R3-2   The README's figures came from several    low       Every figure comes from the release run     README sections 2, 6 and 8
+       runs and stages                                     of ``make signoff`` or from an own script
+                                                           in that run
+R3-3   The layout picture labelled two macros    low       ``make doc-pictures`` labels every macro    ``doc/layout.png``,
+       and none by instance                                by instance and marks the keep-out, pin     ``doc/layout_eco.png``
+                                                           groups, lane band and bank channel
+R3-4   The collocated input registers lie far    medium    Placement and reason stated in the          ``make col-paths``, ``make
+       from both revisions' ``col_`` pins                  specification (section 7.3), wire length    eco-col-paths``; sign-off port budgets
+                                                           and slack given for both revisions
+R3-5   The ECO revision's open item repeated     low       Both open items give the same figure from   ``signoff/pending``, README section 7,
+       the base's reasoning                                the same run                                testbench notes section 10
 =====  ========================================  ========  ==========================================  ==========================================

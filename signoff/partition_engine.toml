@@ -5,6 +5,10 @@
 include = "signoff/partition_engine.limits.toml"
 design  = "design.json"
 
+# Scale of every time-out of the sign-off command, the smallest that would
+# let the mutation proof of survivor 25 finish (326 s against 20 s)
+patience = 17
+
 # The hand-off folder, which a development run can move
 [vars]
 handoff = "build/handoff"
