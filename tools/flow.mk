@@ -16,6 +16,10 @@ layout_session = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 # Pictures need an open viewer, since the layout tool draws none.
 view_session   = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_splash -exit
 
+# Annotated pictures need the viewer's window, drawn off screen. The window
+# waits for input after an error, so the session has a time limit.
+gui_session    = QT_QPA_PLATFORM=offscreen timeout 300 $(VIEW_TOOL) -no_splash -gui
+
 tool_versions  = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version
 
 # ---- Steps ------------------------------------------------------------------
@@ -31,6 +35,9 @@ run_layout = $(layout_session) $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 
 # $(call run_view,SCRIPT,LOG)
 run_view = $(view_session) $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+
+# $(call run_gui,SCRIPT,LOG)
+run_gui = $(gui_session) $(1) > $(2) 2>&1 < /dev/null || { tail -n 20 $(2); exit 1; }
 
 # $(call run_stream,SCRIPT,LOG)
 # The stream script is plain Tcl, and starts the layout viewer on the merge.
