@@ -435,3 +435,32 @@ eco-signoff: $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_VIEWS) $(ECO_MODELS) $(ECO_TIMING
 
 include tools/eco.mk
 include handoff.mk
+
+# ---- Documents --------------------------------------------------------------
+
+DOC_BUILD := $(BUILD_DIR)/doc
+
+.PHONY: doc-pictures col-paths eco-col-paths
+
+# Floorplan pictures of both revisions, copied to doc/ for the README
+doc-pictures: $(FINAL_DEF) $(ECO_FINAL_DEF) flow/floorplan_picture.tcl
+	@mkdir -p $(DOC_BUILD)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(DOC_BUILD)/layout.png PICTURE_TITLE="partition_engine, base revision" \
+	    $(call run_gui,flow/floorplan_picture.tcl,$(DOC_BUILD)/picture_base.log)
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_FILE=$(DOC_BUILD)/layout_eco.png PICTURE_TITLE="partition_engine, ECO revision" \
+	    $(call run_gui,flow/floorplan_picture.tcl,$(DOC_BUILD)/picture_eco.log)
+	cp $(DOC_BUILD)/layout.png $(DOC_BUILD)/layout_eco.png doc/
+
+# Registers, wire lengths and slack of the collocated port paths
+col_paths = COL_DB=$(1) COL_SDC=$(2) COL_SPEF_SLOW=$(3)/partition_engine_slow.spef \
+    COL_SPEF_FAST=$(3)/partition_engine_fast.spef COL_REPORT=$(4) COL_TITLE="$(5)" \
+    $(call run_layout,scripts/col_paths.tcl,$(4:.rpt=.log)); cat $(4)
+
+col-paths: $(VIEWS)
+	@mkdir -p $(CHECK_DIR)
+	$(call col_paths,$(ROUTE_DB),constraints/func.sdc,$(VIEWS_DIR),$(CHECK_DIR)/col_paths.rpt,base revision)
+
+eco-col-paths: $(ECO_VIEWS)
+	@mkdir -p $(ECO_CHECK_DIR)
+	$(call col_paths,$(ECO_DB),eco/func.sdc,$(ECO_VIEWS_DIR),$(ECO_CHECK_DIR)/col_paths.rpt,ECO revision)
+

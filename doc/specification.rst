@@ -346,6 +346,29 @@ east edge below the upper third. ``col_`` lies on the north edge within
 250 um of the north-east corner. ``clk`` enters in the gap between the two
 south macros, and the scan ports lie on the south edge east of the keep-out.
 
+The collocated input registers are not fenced. The placer puts the 30 input
+registers at x 2206 to 2246 um and y 1370 to 1495 um, 142 to 267 um below
+the north edge and 46 to 85 um from the east edge, so they serve the base's
+north pins and the ECO revision's east pins alike. The ``col_ready``
+register lies at (2175, 1034) um, 603 um below the north edge, at the centre
+of its 87 fan-in registers (the fill counters and the acceptance logic of the
+collocated buffer, whose 418 word registers lie at y 958 to 1412 um). Its
+output path has more than 2.7 ns of slack, so the placer weighs those 87
+nets above the one pin net. The paths are given in the table below (``make
+col-paths`` and ``make eco-col-paths`` on the routed layouts, in ns and um).
+
+=====================  ==========  ==========  ===========  =========
+Path and revision      Wire        Manhattan   Setup slow   Hold fast
+=====================  ==========  ==========  ===========  =========
+Inputs, base           <= 290.5    <= 274.8    >= 3.380     >= 0.118
+``col_ready``, base    683.8       647.8       3.563        0.254
+Inputs, ECO            <= 131.8    <= 121.1    >= 2.606     >= 0.085
+``col_ready``, ECO     558.0       519.2       2.791        0.238
+=====================  ==========  ==========  ===========  =========
+
+The ECO revision's setup slack is lower because its budget is 50% of the
+period against 40%. The registers are the same cells in both revisions.
+
 8 Power grid
 ============
 
