@@ -259,7 +259,8 @@ early: $(PLACE_DB)
 
 # Sign-off of the routed base reads the synthesized netlist, the final DEF and
 # the merged GDS, as its configuration names them.
-signoff: $(NETLIST) $(FINAL_DEF) $(GDS) $(VIEWS) $(MODELS) $(TIMING) final-checks final-checks-fault
+signoff: $(NETLIST) $(FINAL_DEF) $(GDS) $(VIEWS) $(MODELS) $(TIMING) final-checks final-checks-fault \
+         mutant-proofs mutant-proofs-fault
 	signoff run signoff/partition_engine.toml -D handoff=$(HANDOFF_DIR)
 	$(MAKE) --no-print-directory eco-signoff
 
@@ -463,4 +464,21 @@ col-paths: $(VIEWS)
 eco-col-paths: $(ECO_VIEWS)
 	@mkdir -p $(ECO_CHECK_DIR)
 	$(call col_paths,$(ECO_DB),eco/func.sdc,$(ECO_VIEWS_DIR),$(ECO_CHECK_DIR)/col_paths.rpt,ECO revision)
+
+# ---- Mutant proofs ----------------------------------------------------------
+
+PROOF_DIR := $(BUILD_DIR)/proofs
+
+.PHONY: mutant-proofs mutant-proofs-fault
+
+# Survivors of the mutation check that an own unit proof settles as equal
+mutant-proofs:
+	@mkdir -p $(PROOF_DIR)
+	tests/proofs/run_proof.sh m12_previous_x_reset tests/mutants/m12_previous_x_reset.patch $(PROOF_DIR) proved
+	tests/proofs/run_proof.sh m25_read_busy tests/mutants/m25_read_busy.patch $(PROOF_DIR) proved
+
+# The same harness must find the difference of a mutant that shows
+mutant-proofs-fault:
+	@mkdir -p $(PROOF_DIR)
+	tests/proofs/run_proof.sh fault_previous_x tests/mutants/fault_previous_x.patch $(PROOF_DIR) differs
 

@@ -1,0 +1,37 @@
+#!/bin/bash
+#------------------------------------------------------------------------------
+# run_proof.sh
+# One unit miter of the RTL against a mutated copy
+#------------------------------------------------------------------------------
+# run_proof.sh NAME PATCH WORK EXPECT, where EXPECT is "proved" when the
+# mutant must show nothing at the unit's compared nets, or "differs" when
+# the prover must find a trace that shows it.
+set -euo pipefail
+
+name=$1
+patch=$2
+work=$3/$name
+expect=$4
+limit=${PROOF_LIMIT:-900}
+
+rm -rf "$work"
+mkdir -p "$work/gold" "$work/gate"
+cp -r rtl "$work/gold/"
+cp -r rtl "$work/gate/"
+patch -s -p1 -d "$work/gate" < "$patch"
+cp -r tests/proofs/models tests/proofs/miter.tcl "tests/proofs/$name.sby" "$work/"
+
+start=$(date +%s)
+status=0
+(cd "$work" && TMPDIR=/tmp timeout "$limit" sby -f "$name.sby" > sby.log 2>&1) || status=$?
+seconds=$(( $(date +%s) - start ))
+
+# sby exits 0 on PASS and 2 on FAIL; anything else, a time-out included,
+# leaves the proof undecided.
+case "$expect:$status" in
+    proved:0)  echo "PASS $name: proved equal at the compared nets in $seconds s" ;;
+    differs:2) echo "PASS $name: the prover found a difference, as it must, in $seconds s" ;;
+    *)         tail -n 5 "$work/sby.log"
+               echo "FAIL $name: exit $status after $seconds s, expected $expect"
+               exit 1 ;;
+esac
