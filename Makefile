@@ -450,6 +450,8 @@ doc-pictures: $(FINAL_DEF) $(ECO_FINAL_DEF) flow/floorplan_picture.tcl
 	    $(call run_gui,flow/floorplan_picture.tcl,$(DOC_BUILD)/picture_base.log)
 	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_FILE=$(DOC_BUILD)/layout_eco.png PICTURE_TITLE="partition_engine, ECO revision" \
 	    $(call run_gui,flow/floorplan_picture.tcl,$(DOC_BUILD)/picture_eco.log)
+	@test -s $(DOC_BUILD)/layout.png && test -s $(DOC_BUILD)/layout_eco.png \
+	    || { echo "a picture was not written"; exit 1; }
 	cp $(DOC_BUILD)/layout.png $(DOC_BUILD)/layout_eco.png doc/
 
 # Registers, wire lengths and slack of the collocated port paths

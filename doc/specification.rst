@@ -346,16 +346,20 @@ east edge below the upper third. ``col_`` lies on the north edge within
 250 um of the north-east corner. ``clk`` enters in the gap between the two
 south macros, and the scan ports lie on the south edge east of the keep-out.
 
-The collocated input registers are not fenced. The placer puts the 30 input
-registers at x 2206 to 2246 um and y 1370 to 1495 um, 142 to 267 um below
-the north edge and 46 to 85 um from the east edge, so they serve the base's
-north pins and the ECO revision's east pins alike. The ``col_ready``
-register lies at (2175, 1034) um, 603 um below the north edge, at the centre
-of its 87 fan-in registers (the fill counters and the acceptance logic of the
-collocated buffer, whose 418 word registers lie at y 958 to 1412 um). Its
-output path has more than 2.7 ns of slack, so the placer weighs those 87
-nets above the one pin net. The paths are given in the table below (``make
-col-paths`` and ``make eco-col-paths`` on the routed layouts, in ns and um).
+The collocated input registers are not fenced, so the placer puts each one
+where its nets pull it. Every ``data_q`` bit drives 14 clock-gated word
+registers of the two-group buffer, which lie at y 958 to 1412 um toward the
+merge unit's matcher and control logic. The 30 input registers therefore
+lie at x 2206 to 2246 um and y 1370 to 1495 um, 142 to 267 um below the
+north edge and 46 to 85 um from the east edge, and serve the base's north
+pins and the ECO revision's east pins alike. The ``col_ready`` register
+takes its input from the room check, which reads the fill counters and the
+comparison of the head group's 24-bit tag with the CTU tag held in the
+neighbour unit. Its 87 source registers centre on (2057, 1018) um, and the
+one port net cannot outweigh them at more than 2.7 ns of slack, so the
+register lies at (2175, 1034) um, 603 um below the north edge. The paths are
+given in the table below (``make col-paths`` and ``make eco-col-paths`` on
+the routed layouts, wires in um and slack in ns).
 
 =====================  ==========  ==========  ===========  =========
 Path and revision      Wire        Manhattan   Setup slow   Hold fast

@@ -4,14 +4,17 @@
 #------------------------------------------------------------------------------
 
 # The viewer runs with its window, drawn off screen, and would wait for input
-# after an error, so every error ends the session with a failure.
+# after an error, so every error ends the session.
 if {[catch {
 
 source flow/settings/common.tcl
 source flow/settings/floorplan.tcl
 source flow/query.tcl
 
+# The session ends with status 0 even after an error, so an old picture is
+# removed first and a failed run leaves none behind.
 set picture_file  [file normalize $::env(PICTURE_FILE)]
+file delete $picture_file
 set picture_width 1100
 if {[info exists ::env(PICTURE_WIDTH)]} { set picture_width $::env(PICTURE_WIDTH) }
 set picture_title ""
@@ -228,7 +231,6 @@ if {$picture_title ne ""} {
     add_label -position [list 0 [expr {$die_height + $margin_y - 10}]] -anchor "top left" -color white -size 16 $picture_title
 }
 
-file delete $picture_file
 save_image -area $area -resolution $resolution $picture_file
 if {![file exists $picture_file]} { error "no picture was written to $picture_file" }
 

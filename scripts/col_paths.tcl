@@ -183,7 +183,7 @@ proc group_lines {insts} {
     }
     set lines {}
     foreach pattern [lsort [dict keys $groups]] {
-        lappend lines [format "      %-44s %s" $pattern [extent [dict get $groups $pattern]]]
+        lappend lines [format "      %-48s %s" $pattern [extent [dict get $groups $pattern]]]
     }
     return $lines
 }
@@ -200,6 +200,7 @@ set rows {}
 set inputs {}
 set output ""
 set unregistered {}
+set path_cells {}
 foreach port $ports {
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
@@ -210,6 +211,7 @@ foreach port $ports {
         continue
     }
     lassign [port_path $bterm] nets cells register iterm
+    lappend path_cells {*}$cells
     if {[$bterm getIoType] eq "INPUT"} {
         lappend inputs $register
         set setup_slow [path_slack max slow -from [get_ports $port]]
@@ -246,6 +248,7 @@ set lowest [tcl::mathfunc::min {*}[lmap inst [concat $inputs [list $output]] { l
 set westmost [tcl::mathfunc::min {*}[lmap inst [concat $inputs [list $output]] { lindex [centre_um [$inst getBBox]] 0 }]]
 puts $channel [format "  farthest from the north edge %.1f um, from the east edge %.1f um" \
     [expr {$die_height - $lowest}] [expr {$die_width - $westmost}]]
+puts $channel "  cells on the paths [extent $path_cells]"
 puts $channel "  ports without a register: [join $unregistered { }]"
 puts $channel ""
 
@@ -278,7 +281,7 @@ puts $channel ""
 
 # ---- Fan-out ----------------------------------------------------------------
 
-puts $channel "Fan-out of the input registers (cell centres, um)"
+puts $channel "Fan-out of the input registers by register stage, scan connections aside (cell centres, um)"
 set stage $inputs
 for {set level 1} {$level <= 2} {incr level} {
     lassign [fanout_stage $stage] ends logic
