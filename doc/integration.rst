@@ -157,8 +157,8 @@ The pins also hold two short pieces that need no connection of their own,
 VDD at x 26.00 from y 1088.42 to 1626.03 and VSS at x 1275.44 from y 10.71 to
 80.01.
 
-The block's static IR drop is 0.089% of the supply (1.07 mV) in sign-off
-runs ``so-base4`` and ``eco-record``. The drops of the levels add, so the
+The block's static IR drop is 0.089% of the supply (1.07 mV) in both
+sign-off runs of the release 1.0 build. The drops of the levels add, so the
 top level must keep its own drop to the block's pins within the chip's
 limit less this share.
 
@@ -173,8 +173,8 @@ the same in both revisions.
 The insertion delay from each clock port to the block's registers is given
 below. The range is that of the clock check on the routed base with the
 flow's parasitics (``make clock-report``). The mean is that of sign-off,
-which extracts the layout on its own, in runs ``so-base4`` and
-``eco-record``, which agree to 1 ps.
+which extracts the layout on its own, in both sign-off runs of the release
+1.0 build, which agree to 1 ps.
 
 ==========  =======  ======================  ==================
 Clock       Corner   Registers, range (ns)   Sign-off mean (ns)
@@ -249,10 +249,8 @@ clock's latency, hold is the latency plus the hold time less the data
 delay, and clock-to-output is the arrival at the output port.
 
 The arcs of one input and one output of each interface are listed below, in
-ns. They were made by ``make handoff-compare`` with ``HANDOFF_DIR`` set to
-``build/ho-dev/handoff``, from the recorded layouts of ``so-base4`` and
-``eco-record``, on the tree of commit 1a606d5 with the hand-off make include
-and its scripts.
+ns. They were made by ``make handoff-compare`` in the release 1.0 build
+(commit 3dd7694, clean checkout).
 
 =================  ====================  ========  ========  ========  ========
 Port               Arc                   Base      Base      ECO       ECO

@@ -76,11 +76,14 @@ runs above show that it has no effect in this version.
 
 CI runs the mutation check on the base configuration. Its whole run took
 448 s before this attempt. Since ``patience`` does not change the proofs'
-limit, the mutation step takes the same time after it (211 s in the runs
-above against 974 s in so-base4, which ran beside other checks).
+limit, the mutation step takes the same time after it. CI at commit 3dd7694
+took 512 s in a clean clone with an empty HOME (its mutation step 263 s),
+while a release build ran beside it. The own mutant proofs added to CI
+afterwards take about 2 minutes more (115 s for the longest).
 
 5 Left open
 ===========
 
-The mutation figure stays at 25 of 30 in both configurations. The survivors
-go to the own proofs and tests of the next attempt.
+The mutation figure stays at 25 of 30 in both configurations. Own proofs
+(next attempt) settle survivors 12 and 25 as unobservable. Survivors 3, 19
+and 24 stay open.

@@ -14,3 +14,6 @@ eco,2026-12-23,88357d3 with the ECO files,sign-off,0.47,3.82,0.00,0.04,0,0,20223
 signoff_final base,2026-12-23,16aabef,sign-off,0.484,3.82,0.00,0.054,0,0,2017650,"so-base3: all checks pass but record (no row yet) and mutants (24 of 30, open)"
 signoff_record base,2026-12-23,16aabef,sign-off,0.484,3.82,0.00,0.054,0,0,2017650,"so-base4: SIGNOFF OPEN, 29 passed, open: mutants (25 of 30); figures recorded"
 signoff_record eco,2026-12-23,16aabef with eco/eco.tcl,sign-off,0.484,3.82,0.00,0.054,0,0,2017650,"eco-record: SIGNOFF OPEN, 30 passed, open: mutants (25 of 30); 31 cells moved (0.06%)"
+mutants_patience,2026-12-23,1a606d5,sign-off (mutants only),,,,,,,,"patience 3, 10, 30: proofs still at 20 s CPU; same five survivors, 25 of 30"
+release_1_0 base,2026-12-23,3dd7694 clean checkout,sign-off,0.484,3.82,0.00,0.054,0,0,2017650,"partition_engine: SIGNOFF OPEN, 31 passed, open: mutants; release-base: SIGNOFF FAIL, failed: mutants"
+release_1_0 eco,2026-12-23,3dd7694 clean checkout,sign-off,0.484,3.82,0.00,0.054,0,0,2017650,"partition_engine_eco: SIGNOFF OPEN, 32 passed, open: mutants; release-eco: SIGNOFF FAIL, failed: mutants"
