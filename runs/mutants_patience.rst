@@ -79,7 +79,8 @@ CI runs the mutation check on the base configuration. Its whole run took
 limit, the mutation step takes the same time after it. CI at commit 3dd7694
 took 512 s in a clean clone with an empty HOME (its mutation step 263 s),
 while a release build ran beside it. The own mutant proofs added to CI
-afterwards take about 2 minutes more (115 s for the longest).
+afterwards take 131 s more; CI at commit 343c8f1 passed 17 of 17 steps in
+613 s.
 
 5 Left open
 ===========
