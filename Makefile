@@ -42,10 +42,10 @@ FLOORPLAN_INPUTS  := $(NETLIST) $(COMMON) flow/settings/floorplan.tcl flow/floor
 PLACE_INPUTS      := $(FLOORPLAN_DB) $(COMMON) $(CONSTRAINTS) flow/settings/place.tcl \
                      flow/place.tcl flow/scan_stitch.tcl
 CTS_INPUTS        := $(PLACE_DB) $(COMMON) $(CONSTRAINTS) flow/corners.tcl flow/settings/cts.tcl \
-                     flow/cts.tcl
+                     flow/settings/place.tcl flow/cts.tcl flow/scan_restitch.tcl tools/cts_hook.tcl
 ROUTE_INPUTS      := $(CTS_DB) $(COMMON) $(CONSTRAINTS) flow/corners.tcl flow/settings/cts.tcl \
-                     flow/settings/route.tcl flow/route.tcl
-VIEWS_INPUTS      := $(ROUTE_DB) $(COMMON) $(CONSTRAINTS) flow/final.tcl
+                     flow/settings/route.tcl flow/route.tcl flow/extract.tcl
+VIEWS_INPUTS      := $(ROUTE_DB) $(COMMON) $(CONSTRAINTS) flow/final.tcl flow/extract.tcl
 MODEL_INPUTS      := $(VIEWS) flow/model.tcl
 TIMING_INPUTS     := $(VIEWS) $(CONSTRAINTS) flow/timing.tcl
 GDS_INPUTS        := $(FINAL_DEF) flow/settings/common.tcl flow/stream.tcl flow/merge_gds.py
@@ -301,7 +301,8 @@ ECO_BASE_CELLS    := $(ECO_CHECK_DIR)/base_cells.tsv
 ECO_SDC           := eco/func.sdc eco/shift.sdc
 ECO_INPUTS        := $(COMMON) $(CONSTRAINTS) $(ECO_SDC) eco/eco.tcl eco/query.tcl flow/corners.tcl \
                      flow/settings/floorplan.tcl flow/settings/route.tcl
-ECO_VIEWS_INPUTS  := $(ECO_DB) $(COMMON) $(CONSTRAINTS) $(ECO_SDC) eco/views.tcl flow/final.tcl
+ECO_VIEWS_INPUTS  := $(ECO_DB) $(COMMON) $(CONSTRAINTS) $(ECO_SDC) eco/views.tcl flow/final.tcl \
+                     flow/extract.tcl
 ECO_MODEL_INPUTS  := $(ECO_VIEWS) $(ECO_SDC) eco/views.tcl flow/model.tcl
 ECO_TIMING_INPUTS := $(ECO_VIEWS) $(CONSTRAINTS) $(ECO_SDC) eco/views.tcl flow/timing.tcl
 ECO_GDS_INPUTS    := $(ECO_FINAL_DEF) flow/settings/common.tcl flow/stream.tcl flow/merge_gds.py
@@ -484,3 +485,59 @@ mutant-proofs-fault:
 	@mkdir -p $(PROOF_DIR)
 	tests/proofs/run_proof.sh fault_previous_x tests/mutants/fault_previous_x.patch $(PROOF_DIR) differs
 
+
+# ---- Clock plan and hold cells ------------------------------------------------
+
+.PHONY: macro-clock macro-clock-fault hold-cells eco-hold-cells doc-clock-picture mutant-probes
+
+# $(call macro_clock,DB,VIEWS_DIR,SDC,REPORT)
+macro_clock = MACRO_DB=$(1) MACRO_VIEWS=$(2) MACRO_SDC=$(3) \
+    $(call run_layout,scripts/macro_clock.tcl,$(4)); grep -v '^read \|^\[\|^generated-by' $(4)
+
+# SRAM clock arrivals against the registers that write and read each SRAM,
+# with the slack on both sides, on the routed base
+macro-clock: $(VIEWS)
+	@mkdir -p $(CHECK_DIR)
+	$(call macro_clock,$(ROUTE_DB),$(VIEWS_DIR),constraints/func.sdc,$(CHECK_DIR)/macro_clock.rpt)
+
+# The report must fail a core period that no SRAM read meets.
+macro-clock-fault: $(VIEWS)
+	@mkdir -p $(CHECK_DIR)
+	@if MACRO_DB=$(ROUTE_DB) MACRO_VIEWS=$(VIEWS_DIR) MACRO_SDC=tests/faults/macro_clock_fault.sdc \
+	    $(layout_session) scripts/macro_clock.tcl > $(CHECK_DIR)/macro_clock_fault.rpt 2>&1; then \
+	    echo "the SRAM clock report passed a 3 ns core period"; exit 1; fi
+	@grep -q '^FAIL .* SRAM checks with negative slack' $(CHECK_DIR)/macro_clock_fault.rpt \
+	    || { tail -n 20 $(CHECK_DIR)/macro_clock_fault.rpt; echo "no slack failure reported"; exit 1; }
+	@grep '^FAIL' $(CHECK_DIR)/macro_clock_fault.rpt
+	@echo "the SRAM clock report failed the 3 ns core period as expected"
+
+# Hold cells of each revision by one rule, by class
+hold-cells: $(FINAL_DB)
+	@mkdir -p $(CHECK_DIR)
+	HOLD_DB=$(FINAL_DB) HOLD_REPORT=$(CHECK_DIR)/hold_cells.rpt \
+	    $(call run_layout,scripts/hold_cells.tcl,$(CHECK_DIR)/hold_cells.log)
+	@cat $(CHECK_DIR)/hold_cells.rpt
+
+eco-hold-cells: $(ECO_FINAL_DB)
+	@mkdir -p $(ECO_CHECK_DIR)
+	HOLD_DB=$(ECO_FINAL_DB) HOLD_REPORT=$(ECO_CHECK_DIR)/hold_cells.rpt \
+	    $(call run_layout,scripts/hold_cells.tcl,$(ECO_CHECK_DIR)/hold_cells.log)
+	@cat $(ECO_CHECK_DIR)/hold_cells.rpt
+
+# Clock tree of the routed base, coloured by arrival, copied to doc/
+doc-clock-picture: $(VIEWS) scripts/clock_tree_dump.tcl scripts/clock_tree_picture.py
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set"; exit 1; }
+	@mkdir -p $(DOC_BUILD)
+	TREE_DB=$(ROUTE_DB) TREE_VIEWS=$(VIEWS_DIR) TREE_OUT=$(DOC_BUILD)/clock_tree.csv \
+	    $(call run_layout,scripts/clock_tree_dump.tcl,$(DOC_BUILD)/clock_tree_dump.log)
+	$(PYTHON_EXE) scripts/clock_tree_picture.py $(DOC_BUILD)/clock_tree.csv $(DOC_BUILD)/clock_tree.png \
+	    --title "partition_engine, clk tree, base revision"
+	cp $(DOC_BUILD)/clock_tree.png doc/
+
+# Simulation miter of the engine against copies with survivors 19 and 24 of
+# the mutation check applied, with stalls; its fault target must be found.
+mutant-probes:
+	tests/probes/run_probe.sh all $(PROBE_SEEDS) $(PROBE_CYCLES)
+
+PROBE_SEEDS  ?= 10
+PROBE_CYCLES ?= 200000

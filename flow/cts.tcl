@@ -5,7 +5,9 @@
 
 source flow/settings/common.tcl
 source flow/settings/cts.tcl
+source flow/settings/place.tcl
 source flow/query.tcl
+source tools/cts_hook.tcl
 
 set build_dir  $::env(BUILD_DIR)
 set stage_dir  $build_dir/cts
@@ -203,14 +205,44 @@ foreach inst [$block getInsts] {
         lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cluster_size \
-    -max_skew $tree_max_skew -buf_list $tree_buffers -no_inverters
-report_cts -out_file $stage_dir/gated_tree.rpt
-
+# The slew that the builder aims at on the register clock pins is the
+# clock paths' transition limit, set in this session only.
+if {$tree_max_slew > 0} { set_max_transition -clock_path $tree_max_slew [all_clocks] }
+set tree_options [list -sink_clustering_size $cluster_size -buf_list $tree_buffers \
+    {*}[tool_tree_options $tree_max_skew]]
+if {$tree_leaf_buffer ne ""} { lappend tree_options -sink_clustering_buffer $tree_leaf_buffer }
+if {$tree_inner_buffer ne ""} { lappend tree_options -tree_buf $tree_inner_buffer }
 set tree_nets [lmap tap $taps { [lindex $tap 1] getName }]
 lappend tree_nets [[[$block findBTerm $search_clock] getNet] getName]
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cluster_size \
-    -max_skew $tree_max_skew -buf_list $tree_buffers -no_inverters
+if {$tree_gated_first} {
+    clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+    report_cts -out_file $stage_dir/gated_tree.rpt
+    # The tap trees' builder balanced the gated branches by taking every
+    # buffer behind the gates to sg13g2_buf_16, outside the list it was
+    # given; the gated trees are kept as built instead.
+    set gated_cells 0
+    foreach net_name $gated_nets {
+        set nets [list [$block findNet $net_name]]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                        $inst setDoNotTouch 1
+                        incr gated_cells
+                        lappend next [[$inst findITerm X] getNet]
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    puts "buffers behind the clock gates kept: $gated_cells"
+    clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
+} else {
+    clock_tree_synthesis -clk_nets [concat $gated_nets $tree_nets] {*}$tree_options
+}
 
 report_cts -out_file $stage_dir/tree.rpt
 
@@ -265,9 +297,10 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
 
 # ---- SRAM clock pins on the register tree -----------------------------------
 
-# Each SRAM is hung on the parent of the nearest leaf buffer of the ungated
-# tree, through a buffer of the leaf's own size, so that it is clocked with
-# the flops around its pins. The parent must have room under the fanout limit.
+# Each SRAM is first hung on the parent of the nearest leaf buffer of the
+# ungated tree, through a buffer, so that it is clocked with the flops around
+# its pins. Its paths are timed from there, and the clock plan below then
+# moves its clock pins earlier.
 set ungated {}
 set nets [list $core_net]
 while {[llength $nets]} {
@@ -299,6 +332,7 @@ proc load_count {net} {
 
 set macro_pins {}
 foreach iterm $macro_clock_pins { dict lappend macro_pins [$iterm getInst] $iterm }
+set macro_buffers {}
 dict for {macro pins} $macro_pins {
     lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
     set pin_x [to_um $pin_x]
@@ -319,11 +353,215 @@ dict for {macro pins} $macro_pins {
     }
     if {$chosen eq ""} { error "no leaf of the clk tree has room for [$macro getName]" }
     set name clk_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]
-    set output_net [trunk_buffer $name [[$chosen getMaster] getName] $parent $pin_x $pin_y]
+    set output_net [trunk_buffer $name $macro_clock_cell $parent $pin_x $pin_y]
     foreach iterm $pins { $iterm connect $output_net }
+    dict set macro_buffers $macro $name
 }
 
 detailed_placement
+
+# ---- Macro clock plan -------------------------------------------------------
+
+# An SRAM asks for up to about 0.85 ns of input hold at the slow corner, and
+# its read data reach the capture registers late in the cycle. Both gain when
+# its clock pins are reached before the registers that write and read it;
+# what that costs is setup into the SRAM (about 5 ns to spare), hold out of
+# it (about 2 ns) and skew. Each SRAM's clock is therefore made earlier by the
+# least of these allowances:
+#   setup into the SRAM at the slow corner, less macro_input_setup_keep;
+#   hold out of it at the slow and fast corners, less macro_output_hold_keep;
+#   the skew budget: no earlier than the domain's latest register at the slow
+#   corner less macro_skew_budget.
+# It is then hung on the net of the ungated tree whose arrival, with a buffer
+# of its own, comes nearest that target.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+proc worst_check {args} {
+    with_output_to_variable text { report_checks {*}$args -format end }
+    set worst ""
+    foreach {- slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc clock_pins_of {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getNet] eq "NULL"} continue
+        set pin [sta::db_to_sta_pin $iterm]
+        if {[get_property $pin is_register_clock] && [clock_arrival $pin slow] ne ""} { lappend found $pin }
+    }
+    return $found
+}
+
+proc data_inputs_of {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [sta::db_to_sta_pin $iterm]
+        if {[get_property $pin is_register_clock]} continue
+        lappend found $pin
+    }
+    return $found
+}
+
+proc register_arrivals {scene} {
+    global core_clock
+    lmap pin [all_registers -clock [get_clocks $core_clock] -clock_pins] {
+        set time [clock_arrival $pin $scene $core_clock]
+        if {$time eq ""} continue
+        set time
+    }
+}
+
+set slow_registers [register_arrivals slow]
+set latest_register [tcl::mathfunc::max {*}$slow_registers]
+set mean_register [expr {[tcl::mathop::+ {*}$slow_registers] / [llength $slow_registers]}]
+set earliest_allowed [expr {$latest_register - $macro_skew_budget}]
+
+set plan {}
+dict for {macro name} $macro_buffers {
+    set clocks [clock_pins_of $macro]
+    set inputs [data_inputs_of $macro]
+    set first_arrival [tcl::mathfunc::max {*}[lmap pin $clocks { clock_arrival $pin slow $core_clock }]]
+    set setup_in [worst_check -scenes slow -path_delay max -to $inputs]
+    set hold_in [tcl::mathfunc::min [worst_check -scenes slow -path_delay min -to $inputs] \
+                                    [worst_check -scenes fast -path_delay min -to $inputs]]
+    set setup_out [worst_check -scenes slow -path_delay max -from $clocks]
+    set hold_out [tcl::mathfunc::min [worst_check -scenes slow -path_delay min -from $clocks] \
+                                     [worst_check -scenes fast -path_delay min -from $clocks]]
+    set allowances [list [expr {$setup_in - $macro_input_setup_keep}] \
+                         [expr {$hold_out - $macro_output_hold_keep}] \
+                         [expr {$first_arrival - $earliest_allowed}]]
+    set earlier [expr {max(0.0, [tcl::mathfunc::min {*}$allowances])}]
+    dict set plan $macro [list $first_arrival [expr {$first_arrival - $earlier}] $setup_in $hold_in $setup_out $hold_out]
+}
+
+# Nets of the ungated clk tree with their arrival at the slow corner, the
+# place of their driver and room under the fanout limit
+proc tree_nets {} {
+    global core_net core_clock cluster_size
+    set found {}
+    set nets [list $core_net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+                if {[string match clk_macro_* [$inst getName]]} continue
+                set output [$inst findITerm X]
+                set out_net [$output getNet]
+                lappend next $out_net
+                if {[load_count $out_net] >= $cluster_size} continue
+                set time [clock_arrival [sta::db_to_sta_pin $output] slow $core_clock]
+                if {$time eq ""} continue
+                lassign [$inst getLocation] x y
+                lappend found [list $out_net $time [to_um $x] [to_um $y]]
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+set plan_report {}
+dict for {macro entry} $plan {
+    lassign $entry first_time target setup_in hold_in setup_out hold_out
+    set name [dict get $macro_buffers $macro]
+    set buffer [$block findInst $name]
+    set pins [dict get $macro_pins $macro]
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set pin_x [to_um $pin_x]
+    set pin_y [to_um $pin_y]
+    # The buffer's own delay and the wire to the pins, as measured on the
+    # first hook-up
+    set input_net [[$buffer findITerm A] getNet]
+    set input_time [clock_arrival [sta::db_to_sta_pin [$buffer findITerm A]] slow $core_clock]
+    set own_delay [expr {$first_time - $input_time}]
+    set ranked {}
+    foreach candidate [tree_nets] {
+        lassign $candidate net time x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance > $macro_search_radius} continue
+        set guess [expr {$time + $own_delay + $macro_wire_delay * $distance / 100.0}]
+        lappend ranked [list [expr {abs($guess - $target)}] $net $x $y]
+    }
+    set best [list [expr {abs($first_time - $target)}] $input_net [lindex [$buffer getLocation] 0] [lindex [$buffer getLocation] 1] $first_time]
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_candidates - 1}]] {
+        lassign $candidate - net x y
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        # The buffer goes a third of the way from the net's driver to the pins
+        set bx [expr {$x + ($pin_x - $x) / 3.0}]
+        set by [expr {$y + ($pin_y - $y) / 3.0}]
+        lassign [clear_spot $bx $by] bx by
+        $buffer setLocation [expr {round($bx * $dbu)}] [expr {round($by * $dbu)}]
+        estimate_parasitics -placement
+        set time [tcl::mathfunc::max {*}[lmap pin [clock_pins_of $macro] { clock_arrival $pin slow $core_clock }]]
+        if {abs($time - $target) < [lindex $best 0]} {
+            set best [list [expr {abs($time - $target)}] $net {*}[$buffer getLocation] $time]
+        }
+    }
+    lassign $best error net bx by time
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    $buffer setLocation $bx $by
+    lappend plan_report [list [$macro getName] $first_time $target $time [$net getName] $setup_in $hold_in $setup_out $hold_out]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+set channel [open $stage_dir/macro_clock.rpt w]
+puts $channel [format "registers of clk at the slow corner: mean %.3f ns, latest %.3f ns; skew budget %.3f ns, earliest macro arrival allowed %.3f ns" \
+    $mean_register $latest_register $macro_skew_budget $earliest_allowed]
+puts $channel [format "%-36s %8s %8s %8s %8s  %-34s %8s %8s %8s %8s" macro first target placed final net \
+    setup_in hold_in setup_out hold_out]
+foreach entry $plan_report {
+    lassign $entry macro first_time target time net setup_in hold_in setup_out hold_out
+    set final [tcl::mathfunc::max {*}[lmap pin [clock_pins_of [$block findInst $macro]] { clock_arrival $pin slow $core_clock }]]
+    puts $channel [format "%-36s %8.3f %8.3f %8.3f %8.3f  %-34s %8.3f %8.3f %8.3f %8.3f" $macro $first_time $target $time $final $net \
+        $setup_in $hold_in $setup_out $hold_out]
+}
+close $channel
+
+# ---- Scan chains after the tree ---------------------------------------------
+
+source flow/scan_restitch.tcl
+detailed_placement
+
+# ---- Tree kept through repair -----------------------------------------------
+
+# Timing repair sizes every cell it may for slack, and took the tree's leaf
+# buffers from the sizes the builder chose to sg13g2_buf_16. Every cell of
+# the clock networks is kept as built from here on.
+set clock_cells {}
+set nets [list $core_net [[$block findBTerm $search_clock] getNet]]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend clock_cells $inst
+                lappend next [[$inst findITerm X] getNet]
+            } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend clock_cells $inst
+                lappend next [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    set nets $next
+}
+foreach inst $clock_cells { $inst setDoNotTouch 1 }
+puts "clock cells kept through repair: [llength $clock_cells]"
 
 # ---- Timing after the tree --------------------------------------------------
 
@@ -339,7 +577,7 @@ report_checks -path_delay min -group_path_count 5 -format end >> $stage_dir/befo
 # The kit's SRAMs ask for up to 1 ns of hold on their inputs at the slow
 # corner, and a margin of 0.1 ns keeps them met once the wires are extracted.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$cts_hold_margin ne ""} { repair_timing -hold -hold_margin $cts_hold_margin }
 
 detailed_placement
 check_placement

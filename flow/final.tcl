@@ -30,28 +30,8 @@ write_def $final_dir/final.def
 
 # ---- Extraction -------------------------------------------------------------
 
-# The kit's extraction rules are nominal. The slow and fast parasitics scale
-# every capacitance by the spread of the kit's other rule sets (+12 % and
-# -12 %), as sign-off does.
-set capacitance_scale {slow 1.12 typical 1.00 fast 0.88}
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $stage_dir/nominal.spef
-
-set channel [open $stage_dir/nominal.spef]
-set nominal [read $channel]
-close $channel
-if {![regexp {\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $nominal line unit_value unit_name]} {
-    error "the extracted SPEF has no *C_UNIT line"
-}
-dict for {corner scale} $capacitance_scale {
-    set spef $stage_dir/partition_engine_$corner.spef
-    set channel [open $spef w]
-    puts -nonewline $channel [string map [list $line "*C_UNIT [expr {$unit_value * $scale}] $unit_name"] $nominal]
-    close $channel
-    read_spef -corner $corner $spef
-}
-file delete $stage_dir/nominal.spef
+source flow/extract.tcl
+extract_corners $stage_dir {slow typical fast}
 
 # ---- Constraints ------------------------------------------------------------
 

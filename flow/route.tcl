@@ -45,7 +45,7 @@ puts [format "global route: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slac
 if {$setup_slack < 0 || $hold_slack < 0} {
     global_route -start_incremental
     if {$setup_slack < 0} { repair_timing -setup -setup_margin $setup_margin }
-    if {[worst_slack min] < 0} { repair_timing -hold -hold_margin $hold_margin }
+    if {$route_hold_margin ne "" && [worst_slack min] < 0} { repair_timing -hold -hold_margin $route_hold_margin }
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
@@ -67,7 +67,9 @@ set hold_slack  [worst_slack min]
 set report [open $stage_dir/global.rpt w]
 puts $report [format "setup %.3f ns, hold %.3f ns on global routes" $setup_slack $hold_slack]
 close $report
-if {$setup_slack < $route_setup_floor || $hold_slack < $route_hold_floor} {
+# Hold gates the router only where this stage repairs it on global routes;
+# else the repair on extracted wires below takes all of it.
+if {$setup_slack < $route_setup_floor || ($route_hold_margin ne "" && $hold_slack < $route_hold_floor)} {
     error [format "timing on global routes is setup %.3f ns and hold %.3f ns, so detailed routing is not started" \
         $setup_slack $hold_slack]
 }
@@ -75,6 +77,54 @@ if {$setup_slack < $route_setup_floor || $hold_slack < $route_hold_floor} {
 # ---- Detailed route ---------------------------------------------------------
 
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+
+# ---- Hold repair on extracted wires -------------------------------------------
+
+# The estimates of the earlier stages put the clock arrivals of the gated
+# branches and the SRAMs tens of picoseconds off the extracted ones, and hold
+# repair on them padded paths that met. Hold is repaired here on the routed
+# layout's own parasitics instead, as sign-off extracts them, and the new
+# cells are routed incrementally.
+source flow/extract.tcl
+file mkdir $stage_dir/extract
+set block [ord::get_db_block]
+set eco_cells 0
+for {set round 1} {$round <= $eco_hold_rounds + 1} {incr round} {
+    extract_corners $stage_dir/extract {slow fast}
+    set ::clock_tree_built 1
+    read_sdc constraints/func.sdc
+    set extracted_setup [worst_slack max]
+    set extracted_hold [worst_slack min]
+    puts [format "extracted round %d: setup %.3f ns, hold %.3f ns" $round $extracted_setup $extracted_hold]
+    if {$extracted_hold >= $eco_hold_floor || $round > $eco_hold_rounds} break
+
+    set places [dict create]
+    foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+    set count_before [llength [$block getInsts]]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    # Nets on new or moved cells lose their wires and are routed again.
+    set touched 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr touched
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/drc_eco$round.rpt -verbose 1
+    incr eco_cells [expr {[llength [$block getInsts]] - $count_before}]
+    puts "extracted round $round: [expr {[llength [$block getInsts]] - $count_before}] cells added, $touched wires routed again"
+}
+file delete -force $stage_dir/extract
 
 # ---- Fill -------------------------------------------------------------------
 
@@ -95,6 +145,9 @@ close $channel
 set report [open $stage_dir/summary.rpt w]
 puts $report [format "%-34s %9.3f ns" "setup slack on global routes" $setup_slack]
 puts $report [format "%-34s %9.3f ns" "hold slack on global routes" $hold_slack]
+puts $report [format "%-34s %9.3f ns" "setup slack on extracted wires" $extracted_setup]
+puts $report [format "%-34s %9.3f ns" "hold slack on extracted wires" $extracted_hold]
+puts $report [format "%-34s %9s" "cells added on extracted wires" $eco_cells]
 puts $report [format "%-34s %9s" "antenna violations" $antenna_count]
 puts $report [format "%-34s %9s" "router check markers" $drc_count]
 close $report

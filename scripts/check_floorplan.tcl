@@ -59,8 +59,9 @@ proc master_area {master} {
 
 # Synthesized cells, every flop at the area of its scan twin, and the macros
 set twin [dict create {*}$scan_twins]
-set synthesized_area  0.0
-set synthesized_cells 0
+set synthesized_area   0.0
+set synthesized_cells  0
+set synthesized_macros 0
 set channel [open $::env(CHECK_NETLIST)]
 while {[gets $channel line] >= 0} {
     if {![regexp {^\s*(\S+)\s+\S+\s*\(} $line -> name]} continue
@@ -68,14 +69,15 @@ while {[gets $channel line] >= 0} {
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} continue
     set synthesized_area [expr {$synthesized_area + [master_area $master]}]
-    incr synthesized_cells
+    if {[$master isBlock]} { incr synthesized_macros } else { incr synthesized_cells }
 }
 close $channel
 if {$synthesized_cells == 0} {
     error "no library cell found in $::env(CHECK_NETLIST)"
 }
 
-# Cells of the layout itself, fillers aside, for comparison only
+# Cells of the layout itself, fillers aside, over the whole core as the
+# sign-off's utilization counts them, for comparison only
 set layout_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -88,8 +90,9 @@ set usable [expr {[to_um [$core dx]] * [to_um [$core dy]] \
                   - max(0.0, $keepout_side - $core_x0) * max(0.0, $keepout_side - $core_y0)}]
 set utilization [expr {$synthesized_area / $usable}]
 verdict [expr {abs($utilization - $target_utilization) <= 0.005}] utilization \
-    [format "%.1f %% of the core less the keep-out for %d synthesized cells, %.1f %% with the cells in the layout" \
-        [expr {100 * $utilization}] $synthesized_cells [expr {100 * $layout_area / $usable}]]
+    [format "%.1f %% of the core less the keep-out for %d synthesized standard cells and %d macros; the layout's cells fill %.1f %% of the core" \
+        [expr {100 * $utilization}] $synthesized_cells $synthesized_macros \
+        [expr {100 * $layout_area / ([to_um [$core dx]] * [to_um [$core dy]])}]]
 
 # ---- Keep-out ---------------------------------------------------------------
 

@@ -20,6 +20,15 @@ set clock_layers         Metal3-Metal5
 set route_setup_floor    -0.05
 set route_hold_floor     -0.02
 
+# ---- Hold on extracted wires ------------------------------------------------
+
+# After detailed routing, hold is repaired on extracted parasitics while the
+# worst hold slack is under the floor, to the margin, in at most so many
+# rounds of repair and incremental routing, each followed by an extraction.
+set eco_hold_floor       0.02
+set eco_hold_margin      0.02
+set eco_hold_rounds      2
+
 # ---- Antennas ---------------------------------------------------------------
 
 set antenna_cell         sg13g2_antennanp
