@@ -188,7 +188,8 @@ signoff-function:
 
 CI_STEPS := model-tests signoff-function place check-floorplan check-floorplan-fault \
             equiv equiv-place early scan-sim scan-sim-fault xcheck xcheck-fault cells \
-            clock-report clock-report-fault mutant-proofs mutant-proofs-fault
+            clock-report clock-report-fault macro-clock macro-clock-fault hold-cells \
+            mutant-proofs mutant-proofs-fault mutant-probes
 
 # Every step runs, even after a failure, so that one run shows all that
 # fails. A step that can't run or passes its time limit counts as failed.
