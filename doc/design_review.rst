@@ -97,3 +97,27 @@ R3-4   The collocated input registers lie far    medium    Placement and reason 
 R3-5   The ECO revision's open item repeated     low       Both open items give the same figure from   ``signoff/pending``, README section 7,
        the base's reasoning                                the same run                                testbench notes section 10
 =====  ========================================  ========  ==========================================  ==========================================
+
+5 Fourth reading
+================
+
+The findings of the reading of release 1.0 are listed below.
+
+=====  ========================================  ========  ==========================================  ==========================================
+Item   Finding                                   Severity  Fix                                         Cover
+=====  ========================================  ========  ==========================================  ==========================================
+R4-1   The 1.0 release runs read an earlier      low       The 1.1 release runs read the committed     Run record of release 1.1, section 3,
+       wording of the mutation row, which said             rows, and the run record quotes each row    against ``signoff/pending``
+       all five survivors were covered                     as the report printed it
+R4-2   The mutation row named only the proofs'   medium    The row says from the mutation log which    ``signoff/pending``; testbench notes,
+       time limit as the check's part; no                  survivors stay for the check's reasons      sections 10 and 11; ``make
+       simulation of survivors 19 and 24 under             (12, 24, 25) and which for the project's    mutant-probes`` (with its fault target)
+       stalls had been run                                 own (3, 19); survivors 19 and 24 were
+                                                           simulated in a miter with stalls and not
+                                                           found (listed, not settled)
+R4-3   Counts disagreed: cells 40,248 and        low       One figure each, saying what it counts:     Specification, sections 6.1 and 7.1;
+       40,257, utilization 55.2% and 58.4%,                40,248 standard cells and 9 macros; the     floorplan check; ``make hold-cells``
+       hold cells 2,542, 1,070 + 846 + 807                 layout's utilization over the core, as
+       and 1,843                                           sign-off counts it; hold cells by the
+                                                           rule of ``scripts/hold_cells.tcl``
+=====  ========================================  ========  ==========================================  ==========================================

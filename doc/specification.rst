@@ -275,6 +275,65 @@ storage words and the two reset crossings. Each is bounded by
 has no hold check. A FIFO word is read only after its write pointer has
 passed the two-flop synchronizer, so the same bound holds the word.
 
+6.1 Clock trees
+---------------
+
+``clk`` enters in the middle of the south edge. A trunk of ``sg13g2_buf_16``
+runs to the die's centre and splits in four twice, so that each of 16 taps
+lies at the centre of its sixteenth of the die. Every register goes to its
+nearest tap. The trees behind the 157 clock gates are built first, then a
+tree below each tap; a tap whose registers are reached earlier than the
+latest tap's gets ``sg13g2_buf_4`` pad buffers in front of it, one for each
+step of about 0.12 ns at the slow corner. The trees use ``sg13g2_buf_2``,
+``_4`` and ``_8`` at a fanout of at most 8 and aim at a slew of 0.2 ns at
+the register clock pins, and every clock cell is kept as built through the
+timing repairs. ``ms_clk`` has one tree from its pin.
+
+The SRAMs' clock pins are reached before the registers that write and read
+them. An SRAM asks for up to 1.03 ns of input hold at the slow corner
+(0.96 ns at the data slews of this layout), and its read data reach the
+capture registers late in the cycle, so both gain from every picosecond of
+earlier clock. What that costs is setup into the SRAM (about 4.5 to 7 ns
+of slack at the slow corner), hold out of it (1.7 to 2.3 ns at the fast
+corner) and skew. Each SRAM's clock is made
+earlier than where the tree first hangs it, beside the flops at its pins,
+by the least of three allowances at the slow corner, on placement
+estimates: setup into the SRAM less 1.0 ns, hold out of it less 0.5 ns, and
+the skew budget, which puts it no earlier than the domain's latest register
+less 0.40 ns. The budget binds for every SRAM. The SRAM is then hung,
+through an ``sg13g2_buf_8``, on the ungated tree net whose arrival comes
+nearest that target within 500 um of its pins. The routed spread of all
+``clk`` sinks, the SRAMs' pins with their offset included, is then 0.48 ns.
+
+The chosen arrivals, the mean arrival of the registers that launch into
+each SRAM's inputs and capture its read data, and the slack on both sides
+are given below for the base revision at the slow corner, on its extracted
+parasitics (``make macro-clock``; the report gives the fast corner too).
+Offset is the registers' mean less the SRAM's arrival.
+
+====================  =======  =========  ======  ========  =======  =========  ========
+SRAM                  Arrival  Registers  Offset  Setup in  Hold in  Setup out  Hold out
+====================  =======  =========  ======  ========  =======  =========  ========
+``u_decision_queue``  2.021    2.228      0.207   6.350     0.240    1.460      5.030
+``u_grid_bank0``      1.900    2.137      0.238   5.430     0.380    1.540      5.240
+``u_grid_bank1``      2.086    2.152      0.067   5.140     0.450    1.290      5.040
+``u_grid_bank2``      1.894    2.131      0.237   5.450     0.400    1.270      5.050
+``u_grid_bank3``      2.079    2.155      0.077   5.130     0.340    1.260      5.010
+``u_merge_cost``      1.872    2.175      0.303   5.210     0.280    0.750      5.980
+``u_motion_line``     1.999    2.273      0.274   6.660     0.190    0.960      5.870
+``u_strip_columns``   1.840    2.116      0.276   4.550     0.260    1.850      4.770
+``u_strip_rows``      1.898    2.226      0.328   5.280     0.260    1.930      4.800
+====================  =======  =========  ======  ========  =======  =========  ========
+
+Hold is repaired once, after detailed routing, on parasitics extracted as
+sign-off extracts them, to a margin of 0.02 ns, and the new cells are routed
+incrementally; the estimates of the earlier stages put the arrivals of the
+gated branches and the SRAMs far enough off that a repair there padded paths
+that met. A hold cell is an instance that hold repair inserted (named
+``hold<N>``); each is classed by the pins at the end of its chain of hold
+cells: SRAM inputs, scan data inputs, or other register and output pins
+(``make hold-cells``).
+
 7 Floorplan
 ===========
 
@@ -389,7 +448,11 @@ pins. The top level must budget its own drop on top of this one.
 Every flop is a scan flop, swapped in after the floorplan. Eight chains are
 stitched by location after global placement, six in the ``clk`` domain and
 two in the ``ms_clk`` domain, each within one domain and balanced within 10%
-of its domain's mean. No chain ends on a synchronizer's first stage.
+of its domain's mean. Once the clock trees stand, each domain's chains are
+cut again at the same lengths (1,695 and 732 flops): flops are taken leaf by
+leaf of the tree, with the leaves under one parent net together, in the
+placement's stripes, so that neighbours in a chain share a leaf but where a
+leaf ends or a chain is cut. No chain ends on a synchronizer's first stage.
 ``scan_en`` has its own buffer tree. Register banks with an enable are gated
 by the scan-enabled cell sg13g2_slgcp_1 behind the ``clock_gate`` wrapper,
 with its test enable on ``scan_en``.

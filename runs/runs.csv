@@ -17,3 +17,7 @@ signoff_record eco,2026-12-23,16aabef with eco/eco.tcl,sign-off,0.484,3.82,0.00,
 mutants_patience,2026-12-23,1a606d5,sign-off (mutants only),,,,,,,,"patience 3, 10, 30: proofs still at 20 s CPU; same five survivors, 25 of 30"
 release_1_0 base,2026-12-23,3dd7694 clean checkout,sign-off,0.484,3.82,0.00,0.054,0,0,2017650,"partition_engine: SIGNOFF OPEN, 31 passed, open: mutants; release-base: SIGNOFF FAIL, failed: mutants"
 release_1_0 eco,2026-12-23,3dd7694 clean checkout,sign-off,0.484,3.82,0.00,0.054,0,0,2017650,"partition_engine_eco: SIGNOFF OPEN, 32 passed, open: mutants; release-eco: SIGNOFF FAIL, failed: mutants"
+clock_plan_1_1 sram plan,2026-12-23,64ffe18 with the flow's edits,final views,0.78,,0.00,0.10,0,0,,"SRAMs 0.35-0.45 ns earlier, chains by leaf: 1,647 hold cells, skew 0.541 ns, 52.6 mW"
+clock_plan_1_1 tree kept,2026-12-23,64ffe18 with the flow's edits,final views,0.59,,0.00,0.02,0,0,,"gated trees and clock cells kept, _2/_4/_8, aim 0.20 ns: clock 10.2 mW, 47.7 mW, 1,761 hold cells"
+clock_plan_1_1 extracted hold,2026-12-23,64ffe18 with the flow's edits,final views,0.75,,0.00,0.04,0,0,,"hold repaired on extracted wires only, chains by parent: 1,100 hold cells, skew 0.538 ns"
+clock_plan_1_1 kept,2026-12-23,4a8284b,sign-off (layout checks),0.759,,0.00,0.041,0,0,,"1,114 hold cells (717 SRAM, 20 scan, 377 data), skew 0.479 ns, 49.06 mW, cell area 1,142,092 um2"
