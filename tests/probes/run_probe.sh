@@ -13,7 +13,7 @@ target=${1:-all}
 seeds=${2:-10}
 cycles=${3:-200000}
 threads=${THREADS:-4}
-build=${BUILD_DIR:-build/probes}
+build=${PROBE_DIR:-build/probes}
 cases=(workload edges configs directed long)
 
 case $target in
