@@ -17,7 +17,7 @@ partition_engine_eco,bench_cycles_per_ctu,292
 partition_engine_eco,cell_area_um2,1.14209e+06
 partition_engine_eco,core_area_um2,3.66611e+06
 partition_engine_eco,die_area_um2,3.75062e+06
-partition_engine_eco,disturbed_share,0.000574308
+partition_engine_eco,disturbed_share,0.00058876
 partition_engine_eco,excepted_endpoints,692
 partition_engine_eco,exceptions,18
 partition_engine_eco,hold_slack_ns,0.040965
