@@ -157,8 +157,8 @@ The pins also hold two short pieces that need no connection of their own,
 VDD at x 26.00 from y 1088.42 to 1626.03 and VSS at x 1275.44 from y 10.71 to
 80.01.
 
-The block's static IR drop is 0.089% of the supply (1.07 mV) in both
-sign-off runs of the release 1.0 build. The drops of the levels add, so the
+The block's static IR drop is 0.087% of the supply (1.05 mV) in both
+sign-off runs of the release 1.1 build (0.089% in 1.0). The drops of the levels add, so the
 top level must keep its own drop to the block's pins within the chip's
 limit less this share.
 
@@ -170,30 +170,34 @@ at y 685.02. The two clocks are asynchronous, and no path between them is
 timed other than the bounded crossings inside the block. The clock tree is
 the same in both revisions.
 
-The insertion delay from each clock port to the block's registers is given
+The insertion delay from each clock port to the block's clock pins is given
 below. The range is that of the clock check on the routed base with the
-flow's parasitics (``make clock-report``). The mean is that of sign-off,
-which extracts the layout on its own, in both sign-off runs of the release
-1.0 build, which agree to 1 ps.
+flow's parasitics (``make clock-report``), over every sink, the SRAMs' clock
+pins included. The mean is that of sign-off, which extracts the layout on
+its own and takes the registers at the ports, in the ordinary sign-off run
+of the release 1.1 build.
 
 ==========  =======  ======================  ==================
-Clock       Corner   Registers, range (ns)   Sign-off mean (ns)
+Clock       Corner   Sinks, range (ns)       Sign-off mean (ns)
 ==========  =======  ======================  ==================
-``clk``     slow     2.092 to 2.317          2.252
-``clk``     typical  --                      1.454
-``clk``     fast     0.886 to 0.974          1.008
-``ms_clk``  slow     1.300 to 1.406          1.419
-``ms_clk``  typical  --                      0.914
-``ms_clk``  fast     0.545 to 0.594          0.623
+``clk``     slow     1.840 to 2.319          2.231
+``clk``     typical  --                      1.424
+``clk``     fast     0.778 to 0.973          0.973
+``ms_clk``  slow     1.414 to 1.518          1.499
+``ms_clk``  typical  --                      0.939
+``ms_clk``  fast     0.566 to 0.606          0.621
 ==========  =======  ======================  ==================
 
-The SRAM clock pins of ``clk`` lie from 2.093 to 2.306 ns at the slow
-corner and from 0.901 to 0.970 ns at the fast corner. The timing models
-count this delay into every arc, so the top level treats each clock pin as
-a sink whose registers lie behind it by the insertion delay. Its tree must
+From release 1.1 the SRAM clock pins of ``clk`` are reached before the
+registers that write and read them: from 1.840 to 2.086 ns at the slow
+corner and from 0.778 to 0.870 ns at the fast corner, 0.07 to 0.33 ns ahead
+of those registers' mean at the slow corner (specification, section 6.1).
+This changes nothing at the block's ports. The timing models count the
+insertion delay into every arc, so the top level treats each clock pin as a
+sink whose registers lie behind it by the insertion delay. Its tree must
 reach the block's clock pins that much earlier than the registers that
 exchange data with the block. Otherwise each input must be held after the
-edge at the clock pin for its hold arc in section 8, up to 1.72 ns.
+edge at the clock pin for its hold arc in section 8, up to 1.73 ns.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, as the table below gives. A reset must be
@@ -249,39 +253,38 @@ clock's latency, hold is the latency plus the hold time less the data
 delay, and clock-to-output is the arrival at the output port.
 
 The arcs of one input and one output of each interface are listed below, in
-ns. They were made by ``make handoff-compare`` in the release 1.0 build
-(commit 3dd7694, clean checkout).
+ns. They were made by ``make handoff-compare`` in the release 1.1 build
+(commit 4a8284b, clean checkout).
 
-=================  ====================  ========  ========  ========  ========
-Port               Arc                   Base      Base      ECO       ECO
-                                         model     block     model     block
-=================  ====================  ========  ========  ========  ========
-``sad_data[0]``    setup                 -0.1619   -0.1556   -0.1619   -0.1556
-``sad_data[0]``    hold                  0.4852    0.4782    0.4852    0.4782
-``sad_ready``      clock-to-output max   2.5296    2.5218    2.5296    2.5218
-``sad_ready``      clock-to-output min   2.2219    2.2156    2.2219    2.2156
-``cmd_data[0]``    setup                 -0.3755   -0.3692   -0.3755   -0.3692
-``cmd_data[0]``    hold                  0.6732    0.6662    0.6732    0.6662
-``cmd_ready``      clock-to-output max   2.4274    2.4193    2.4274    2.4193
-``cmd_ready``      clock-to-output min   2.1711    2.1648    2.1711    2.1648
-``dec_ready``      setup                 0.5316    0.5330    0.5316    0.5330
-``dec_ready``      hold                  1.4856    1.4841    1.4856    1.4841
-``dec_data[0]``    clock-to-output max   3.0852    3.0834    3.0852    3.0834
-``dec_data[0]``    clock-to-output min   2.7704    2.7690    2.7704    2.7690
-``col_data[0]``    setup                 -1.2164   -1.2151   -1.3461   -1.3448
-``col_data[0]``    hold                  1.6132    1.6117    1.7226    1.7211
-``col_ready``      clock-to-output max   3.3977    3.3961    3.3373    3.3356
-``col_ready``      clock-to-output min   2.9984    2.9970    2.9523    2.9510
-=================  ====================  ========  ========  ========  ========
+===============  ===================  =======  =======  =======  =======
+Port             Arc                  Base     Base     ECO      ECO
+                                      model    block    model    block
+===============  ===================  =======  =======  =======  =======
+``sad_data[0]``  setup                -0.7980  -0.7919  -0.7980  -0.7919
+``sad_data[0]``  hold                 1.0857   1.0790   1.0857   1.0790
+``sad_ready``    clock-to-output max  2.6965   2.6891   2.6965   2.6891
+``sad_ready``    clock-to-output min  2.3546   2.3484   2.3546   2.3484
+``cmd_data[0]``  setup                -0.8148  -0.8087  -0.8148  -0.8087
+``cmd_data[0]``  hold                 1.0813   1.0746   1.0813   1.0746
+``cmd_ready``    clock-to-output max  2.8523   2.8446   2.8523   2.8446
+``cmd_ready``    clock-to-output min  2.4811   2.4750   2.4811   2.4750
+``dec_ready``    setup                0.3798   0.3812   0.3798   0.3812
+``dec_ready``    hold                 1.5940   1.5925   1.5940   1.5925
+``dec_data[0]``  clock-to-output max  3.0267   3.0250   3.0267   3.0250
+``dec_data[0]``  clock-to-output min  2.7141   2.7127   2.7141   2.7127
+``col_data[0]``  setup                -1.1809  -1.1795  -1.3428  -1.3414
+``col_data[0]``  hold                 1.5764   1.5748   1.7343   1.7327
+``col_ready``    clock-to-output max  3.4128   3.4112   3.4412   3.4396
+``col_ready``    clock-to-output min  3.0116   3.0102   3.0329   3.0315
+===============  ===================  =======  =======  =======  =======
 
-No arc differs by more than 5%. The largest share is 4.0%, 6.3 ps on the
+No arc differs by more than 5%. The largest share is 0.8%, 6.1 ps on the
 setup arc of ``sad_data[0]``. Every arc on ``ms_clk`` differs by 6 to 8 ps,
-and every arc on ``clk`` by 1 to 2 ps. The model gives each clock pin its
-whole net as one capacitance (61 fF on ``ms_clk``, 20 fF on ``clk``). The
-driver at the top level therefore sees a larger load than through the
-resistive net inside the block, and gives a later and slower edge (0.082
-against 0.077 ns on ``ms_clk``). With the later clock the model's setup arcs
-are up to 6.3 ps short, and its clock-to-output up to 8.1 ps long, which is
+and every arc on ``clk`` by 1 to 2 ps, as in 1.0. The model gives each
+clock pin its whole net as one capacitance, so the driver at the top level
+sees a larger load than through the resistive net inside the block, and
+gives a later and slower edge. With the later clock the model's setup arcs
+are up to 6.1 ps short, and its clock-to-output up to 7.7 ps long, which is
 optimistic for setup into the block and for hold at the top level's
 receiving registers. Paths of the ``sad_`` and ``cmd_`` interfaces need
 10 ps of margin at the top level for both.

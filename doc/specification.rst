@@ -366,6 +366,14 @@ Die                                            2291.5 x 1636.7 um
 Keep-out side                                  458.4 um
 =============================================  ===============
 
+Counts: the synthesized netlist holds 40,248 standard cells and the nine
+SRAM macros, 40,257 instances in all; sign-off's cell figures count the
+standard cells. Utilization is given by two rules, each named where it is
+used: the rule above (52.8%), which sizes the outline, and the layout's
+cells, fillers aside, with the macros over the whole core, as sign-off
+counts it (53.3% in release 1.1, 55.2% in 1.0). Hold cells are counted by
+the rule of section 6.1.
+
 7.2 Macros
 ----------
 
@@ -418,15 +426,15 @@ neighbour unit. Its 87 source registers centre on (2057, 1018) um, and the
 one port net cannot outweigh them at more than 2.7 ns of slack, so the
 register lies at (2175, 1034) um, 603 um below the north edge. The paths are
 given in the table below (``make col-paths`` and ``make eco-col-paths`` on
-the routed layouts, wires in um and slack in ns).
+the routed layouts of the release 1.1 build, wires in um and slack in ns).
 
 =====================  ==========  ==========  ===========  =========
 Path and revision      Wire        Manhattan   Setup slow   Hold fast
 =====================  ==========  ==========  ===========  =========
-Inputs, base           <= 290.5    <= 274.8    >= 3.380     >= 0.118
-``col_ready``, base    683.8       647.8       3.563        0.254
-Inputs, ECO            <= 131.8    <= 121.1    >= 2.606     >= 0.085
-``col_ready``, ECO     558.0       519.2       2.791        0.238
+Inputs, base           <= 285.3    <= 274.8    >= 3.378     >= 0.111
+``col_ready``, base    678.8       647.8       3.448        0.230
+Inputs, ECO            <= 134.0    <= 121.1    >= 2.644     >= 0.068
+``col_ready``, ECO     554.7       519.2       2.586        0.236
 =====================  ==========  ==========  ===========  =========
 
 The ECO revision's setup slack is lower because its budget is 50% of the

@@ -1,5 +1,5 @@
 SRAM clock arrival, hold cells and clock power for 1.1
-=====================================================
+======================================================
 
 1 Runs
 ------

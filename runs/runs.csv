@@ -21,3 +21,5 @@ clock_plan_1_1 sram plan,2026-12-23,64ffe18 with the flow's edits,final views,0.
 clock_plan_1_1 tree kept,2026-12-23,64ffe18 with the flow's edits,final views,0.59,,0.00,0.02,0,0,,"gated trees and clock cells kept, _2/_4/_8, aim 0.20 ns: clock 10.2 mW, 47.7 mW, 1,761 hold cells"
 clock_plan_1_1 extracted hold,2026-12-23,64ffe18 with the flow's edits,final views,0.75,,0.00,0.04,0,0,,"hold repaired on extracted wires only, chains by parent: 1,100 hold cells, skew 0.538 ns"
 clock_plan_1_1 kept,2026-12-23,4a8284b,sign-off (layout checks),0.759,,0.00,0.041,0,0,,"1,114 hold cells (717 SRAM, 20 scan, 377 data), skew 0.479 ns, 49.06 mW, cell area 1,142,092 um2"
+release_1_1 base,2026-12-23,4a8284b clean checkout (released as b2e5131),sign-off,0.759,3.62,0.00,0.041,0,0,1954773,"partition_engine: SIGNOFF OPEN, 31 passed, open: mutants; release-base: SIGNOFF FAIL, failed: mutants; 1,114 hold cells, 49.06 mW"
+release_1_1 eco,2026-12-24,b2e5131 on the 4a8284b build,sign-off,0.759,3.62,0.00,0.041,0,0,1954773,"partition_engine_eco: SIGNOFF OPEN, 32 passed, open: mutants; release-eco: SIGNOFF FAIL, failed: mutants; first run at 4a8284b failed record (disturbed_share)"
