@@ -40,7 +40,7 @@ SYNTH_INPUTS      := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/flow.mk f
 FLOORPLAN_INPUTS  := $(NETLIST) $(COMMON) flow/settings/floorplan.tcl flow/floorplan.tcl \
                      flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS      := $(FLOORPLAN_DB) $(COMMON) $(CONSTRAINTS) flow/settings/place.tcl \
-                     flow/place.tcl flow/scan_stitch.tcl
+                     flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 CTS_INPUTS        := $(PLACE_DB) $(COMMON) $(CONSTRAINTS) flow/corners.tcl flow/settings/cts.tcl \
                      flow/settings/place.tcl flow/cts.tcl flow/scan_restitch.tcl tools/cts_hook.tcl
 ROUTE_INPUTS      := $(CTS_DB) $(COMMON) $(CONSTRAINTS) flow/corners.tcl flow/settings/cts.tcl \
@@ -541,3 +541,34 @@ mutant-probes:
 
 PROBE_SEEDS  ?= 10
 PROBE_CYCLES ?= 200000
+
+# ---- Spare cells ------------------------------------------------------------
+
+.PHONY: spares spares-fault eco-spares
+
+SPARE_CHECK_INPUTS := scripts/check_spares.tcl flow/settings/place.tcl flow/settings/common.tcl flow/corners.tcl
+
+# $(call check_spares,DB,LOG)
+check_spares = CHECK_DB=$(1) $(call run_layout,scripts/check_spares.tcl,$(2)); grep -E '^(PASS|FAIL)' $(2)
+
+spares: $(FINAL_DB) $(SPARE_CHECK_INPUTS)
+	@mkdir -p $(CHECK_DIR)
+	$(call check_spares,$(FINAL_DB),$(CHECK_DIR)/spares.log)
+
+eco-spares: $(ECO_FINAL_DB) $(SPARE_CHECK_INPUTS)
+	@mkdir -p $(ECO_CHECK_DIR)
+	$(call check_spares,$(ECO_FINAL_DB),$(ECO_CHECK_DIR)/spares.log)
+
+# The check must fail a copy of the layout whose clusters lack a kind and
+# where one spare is untied.
+spares-fault: $(FINAL_DB) $(SPARE_CHECK_INPUTS) tests/cases/spare_damage.tcl
+	@mkdir -p $(CHECK_DIR)
+	@if CHECK_DB=$(FINAL_DB) CHECK_DAMAGE=tests/cases/spare_damage.tcl \
+	    $(layout_session) scripts/check_spares.tcl > $(CHECK_DIR)/spares_fault.log 2>&1; then \
+	    echo "the spare check passed a damaged layout"; exit 1; fi
+	@grep '^spare damage' $(CHECK_DIR)/spares_fault.log
+	@for item in cells intact reach; do \
+	    grep -q "^FAIL $$item" $(CHECK_DIR)/spares_fault.log || { tail -n 20 $(CHECK_DIR)/spares_fault.log; \
+	    echo "no failure of $$item"; exit 1; }; done
+	@grep '^FAIL' $(CHECK_DIR)/spares_fault.log
+	@echo "the spare check failed the damaged layout as expected"

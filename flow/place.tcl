@@ -25,6 +25,7 @@ set_dont_use $dont_use_cells
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # ---- Constraints ------------------------------------------------------------
@@ -62,6 +63,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 # ---- Legalization -----------------------------------------------------------
 
 detailed_placement
+if {[spare_flops_top_up]} { detailed_placement }
 check_placement
 
 # ---- Results ----------------------------------------------------------------

@@ -102,13 +102,14 @@ foreach {clock count first} $scan_chains {
 # ---- Dead tie-offs ----------------------------------------------------------
 
 # The RTL ties the scan outputs low, so the tie cells and buffers that now
-# drive nothing are removed.
+# drive nothing are removed. Kept cells, the spares, stay.
 set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} continue
+        if {[$inst isDoNotTouch]} continue
         set loads 0
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
