@@ -182,10 +182,22 @@ Bits        Field           Meaning
 46:39       picture         From the CTU header
 38:34       cu_count        Coded CUs that follow, 1 to 16
 33:28       word_count      Words that follow, 1 to 32
-27:20       --              0
+27:20       --              By revision, in the next table
 19:0        cost            Cost of the chosen CU tree (section 4 of the
                             specification)
 ==========  ==============  ===============================================
+
+Bits 27:20 of the header depend on the revision. A0 is the frozen RTL and A1
+its metal-only revision. The bits of each revision are given below.
+
+========  ======  ==========  =============================================
+Revision  Bits    Field       Meaning
+========  ======  ==========  =============================================
+A0        27:20   --          0
+A1        27      chained     1 for a CTU decided chained (Partition engine
+                              specification, section 4.4), 0 otherwise
+A1        26:20   --          0
+========  ======  ==========  =============================================
 
 The first word of a CU record is laid out as follows.
 

@@ -464,3 +464,17 @@ leaf ends or a chain is cut. No chain ends on a synchronizer's first stage.
 ``scan_en`` has its own buffer tree. Register banks with an enable are gated
 by the scan-enabled cell sg13g2_slgcp_1 behind the ``clock_gate`` wrapper,
 with its test enable on ``scan_en``.
+
+10 Decision header by revision
+==============================
+
+The decision header (Partition engine interface, section 3.4) exists in two
+revisions, which differ only in bits 27:20. In A0, the frozen RTL, the bits
+are 0. In A1, a metal-only revision, bit 27 is ``chained`` and bits 26:20 are
+0. The flag is 1 for a CTU decided chained by the rule of section 4.4 and 0
+otherwise, so a header with the flag at 0 belongs to a CTU that used no
+neighbour outside itself.
+
+The flag is the chaining register of the neighbour unit, which is loaded with
+``ctu_x``, ``ctu_y`` and ``picture`` when the CTU's merge pass is prepared and
+travels with them through the merge unit and the CU tree to the header.

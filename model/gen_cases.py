@@ -390,6 +390,15 @@ def finish(stream, folder):
         dec.extend(result.words)
         dec_unchained.extend(alone.words)
 
+    # A1 expectation, decided again in that revision
+    engine_a1 = model.Engine("a1")
+    dec_a1 = [word for ctu in parsed for word in engine_a1.decide(ctu).words]
+    dec_unchained_a1 = [word for ctu in parsed for word in model.decide_unchained(ctu, "a1").words]
+    flag = 1 << model.CHAINED_BIT
+    for words, words_a1 in ((dec, dec_a1), (dec_unchained, dec_unchained_a1)):
+        if [word & ~flag if word >> 63 else word for word in words_a1] != words:
+            raise SystemExit("the A1 words differ from A0 beyond the chained flag")
+
     folder.mkdir(parents=True, exist_ok=True)
     files = {
         "sad.hex": format_lines(stream.sad, 32),
@@ -397,6 +406,8 @@ def finish(stream, folder):
         "col.hex": format_lines(stream.col, 8),
         "dec.hex": format_lines(dec, 16),
         "dec_unchained.hex": format_lines(dec_unchained, 16),
+        "dec_a1.hex": format_lines(dec_a1, 16),
+        "dec_unchained_a1.hex": format_lines(dec_unchained_a1, 16),
         "ctu.hex": format_lines(index, 16),
         "len.hex": format_lines([len(stream.sad), len(stream.cmd), len(stream.col), len(dec),
                                  len(dec_unchained), len(index), stream.n, 0], 8),

@@ -26,6 +26,10 @@ SIZE_CU32 = 2
 
 COST_LIMIT = 1 << 20
 
+# Layout revisions of the decision header
+REVISIONS = ("a0", "a1")
+CHAINED_BIT = 27
+
 
 def signed(value, width):
     value &= (1 << width) - 1
@@ -510,7 +514,7 @@ class CtuResult:
     context: Context
 
 
-def decide_ctu(ctu, context=None):
+def decide_ctu(ctu, context=None, revision="a0"):
     context = context or Context()
     rates = candidate_rates(ctu)
     canonical = canonical_indices(ctu)
@@ -592,12 +596,12 @@ def decide_ctu(ctu, context=None):
             final_motion[(bx, by)] = final.motion_at(bx, by)
         coded.append(final)
 
-    words = decision_words(ctu, cost, coded)
+    words = decision_words(ctu, cost, coded, context.chained, revision)
     return CtuResult(ctu, context.chained, cost, coded, words, depth, tree, final_motion, context)
 
 
-def decide_unchained(ctu):
-    return decide_ctu(ctu, Context(chained=False))
+def decide_unchained(ctu, revision="a0"):
+    return decide_ctu(ctu, Context(chained=False), revision)
 
 
 # ------------------------------------------------------------------------------
@@ -609,7 +613,9 @@ def motion_bits(motion):
     return (ref << 28) | (unsigned(mv_y, 14) << 14) | unsigned(mv_x, 14)
 
 
-def decision_words(ctu, cost, coded):
+def decision_words(ctu, cost, coded, chained=False, revision="a0"):
+    if revision not in REVISIONS:
+        raise ValueError("unknown revision %r" % (revision,))
     body = []
     for decision in coded:
         cu = decision.cu
@@ -629,15 +635,18 @@ def decision_words(ctu, cost, coded):
     header |= ctu.picture << 39
     header |= len(coded) << 34
     header |= len(body) << 28
+    if revision == "a1":
+        header |= int(chained) << CHAINED_BIT
     header |= cost
     return [header] + body
 
 
 def describe_word(word):
     if word >> 63:
-        return "header x%d y%d picture %d cus %d words %d cost %d" % (
+        return "header x%d y%d picture %d cus %d words %d%s cost %d" % (
             (word >> 55) & 0xFF, (word >> 47) & 0xFF, (word >> 39) & 0xFF,
-            (word >> 34) & 0x1F, (word >> 28) & 0x3F, word & 0xFFFFF)
+            (word >> 34) & 0x1F, (word >> 28) & 0x3F,
+            " chained" if (word >> CHAINED_BIT) & 1 else "", word & 0xFFFFF)
     motion = (signed(word, 14), signed(word >> 14, 14), (word >> 28) & 7)
     if (word >> 61) & 3:
         return "  second PU %s" % (motion,)
@@ -653,7 +662,8 @@ def describe_word(word):
 # ------------------------------------------------------------------------------
 
 class Engine:
-    def __init__(self):
+    def __init__(self, revision="a0"):
+        self.revision = revision
         self.previous = None
         self.line = {}
         self.last_read = {}
@@ -684,7 +694,7 @@ class Engine:
         context = Context(chained=chained,
                           above=[read[base + bx] for bx in range(-1, 9)],
                           left=list(self.left))
-        result = decide_ctu(ctu, context)
+        result = decide_ctu(ctu, context, self.revision)
 
         for bx in range(8):
             self.line[base + bx] = result.final_motion.get((bx, 7))
@@ -750,14 +760,18 @@ def parse_streams(sad_beats, cmd_words, col_words, n):
     return ctus
 
 
-def decide_stream(ctus):
-    engine = Engine()
+def decide_stream(ctus, revision="a0"):
+    engine = Engine(revision)
     return [engine.decide(ctu) for ctu in ctus]
 
 
 # ------------------------------------------------------------------------------
 # Case files
 # ------------------------------------------------------------------------------
+
+def expectation_file(stem, revision):
+    return stem + ".hex" if revision == "a0" else "%s_%s.hex" % (stem, revision)
+
 
 def read_hex(path):
     with open(path) as handle:
@@ -777,18 +791,22 @@ def main():
     parser = argparse.ArgumentParser(description="Decide a test case and compare it.")
     parser.add_argument("case", help="case folder holding sad.hex, cmd.hex and col.hex")
     parser.add_argument("--dump", action="store_true", help="print the decisions")
+    parser.add_argument("--revision", choices=REVISIONS, default="a0",
+                        help="layout revision of the decision header (default a0)")
     arguments = parser.parse_args()
 
     folder = Path(arguments.case)
+    revision = arguments.revision
     ctus, _ = read_case(folder)
-    chained = [word for result in decide_stream(ctus) for word in result.words]
-    unchained = [word for ctu in ctus for word in decide_unchained(ctu).words]
+    chained = [word for result in decide_stream(ctus, revision) for word in result.words]
+    unchained = [word for ctu in ctus for word in decide_unchained(ctu, revision).words]
     if arguments.dump:
         for word in chained:
             print("%016x %s" % (word, describe_word(word)))
 
     failures = 0
-    for name, words in (("dec.hex", chained), ("dec_unchained.hex", unchained)):
+    for name, words in ((expectation_file("dec", revision), chained),
+                        (expectation_file("dec_unchained", revision), unchained)):
         expected = read_hex(folder / name)
         if expected != words:
             failures += 1

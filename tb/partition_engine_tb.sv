@@ -65,6 +65,7 @@ module partition_engine_tb;
   // ---------------------------------------------------------------------------
   string test_name = "workload";
   string case_name = "workload";
+  string revision  = "a0";
   int    seed      = 1;
   real   clk_ns    = 8.333;
   real   ms_clk_ns = 10.0;
@@ -128,6 +129,12 @@ module partition_engine_tb;
     errors++;
     if (errors <= 12) $display("ERROR %t: %s", $realtime, text);
     if (errors == 12) $display("ERROR further errors are counted only");
+  endfunction
+
+  // Run-level rules are printed past the limit, so that their failure shows.
+  function automatic void closing_error(string text);
+    errors++;
+    $display("ERROR %t: %s", $realtime, text);
   endfunction
 
   task automatic report_error(string text);
@@ -439,6 +446,8 @@ module partition_engine_tb;
   int          after_wait      = 0;
   int          last_progress   = 0;
   int          mismatches      = 0;
+  int          flag_set        = 0;
+  int          flag_clear      = 0;
 
   // record set in progress
   bit          expect_header   = 1'b1;
@@ -516,6 +525,9 @@ module partition_engine_tb;
     logic [63:0] config_word, expected;
     int found, gap, index;
 
+    if (word[27]) flag_set++;
+    else flag_clear++;
+
     tag   = header_tag(word);
     found = -1;
     for (int n = last_emitted + 1; n <= header_sent_max && found < 0; n++)
@@ -575,7 +587,14 @@ module partition_engine_tb;
     if (set_len == 0) report_error($sformatf("the model has no words for CTU %0d", index));
     else if (word !== expected) mismatch(0, word, expected);
     if (set_words == 0 || set_cus == 0) report_error($sformatf("header %016h has no records", word));
-    if (word[27:20] != 0) report_error($sformatf("header %016h has bits 27:20 set", word));
+    if (revision == "a1") begin
+      if (word[26:20] != 0) report_error($sformatf("header %016h has bits 26:20 set", word));
+      if (set_len > 0 && word[27] !== expected[27])
+        report_error($sformatf("header %016h of CTU %0d has chained flag %0b, the model %0b",
+                               word, index, word[27], expected[27]));
+    end else if (word[27:20] != 0) begin
+      report_error($sformatf("header %016h has bits 27:20 set", word));
+    end
 
     if (headers_timed < CTU_DEPTH) begin
       header_cycle[headers_timed] = clk_cycle;
@@ -1004,7 +1023,7 @@ module partition_engine_tb;
   // Case loading
   // ---------------------------------------------------------------------------
   task automatic load_case();
-    string dir;
+    string dir, suffix;
     logic [63:0] current;
     int header_index, first;
 
@@ -1029,8 +1048,11 @@ module partition_engine_tb;
     $readmemh({dir, "cmd.hex"}, cmd_mem, 0, cmd_lines - 1);
     $readmemh({dir, "col.hex"}, col_mem, 0, col_lines - 1);
     $readmemh({dir, "ctu.hex"}, ctu_mem, 0, ctu_count - 1);
-    if (dec_lines > 0) $readmemh({dir, "dec.hex"}, dec_mem, 0, dec_lines - 1);
-    if (unchained_lines > 0) $readmemh({dir, "dec_unchained.hex"}, unchained_mem, 0, unchained_lines - 1);
+    // A0 expectations carry no suffix
+    suffix = (revision == "a0") ? "" : {"_", revision};
+    if (dec_lines > 0) $readmemh({dir, "dec", suffix, ".hex"}, dec_mem, 0, dec_lines - 1);
+    if (unchained_lines > 0)
+      $readmemh({dir, "dec_unchained", suffix, ".hex"}, unchained_mem, 0, unchained_lines - 1);
 
     for (int i = 0; i < ctu_count; i++) begin
       ctu_cmd_first[i]       = (i == 0) ? 0 : int'(ctu_mem[i][15:0]);
@@ -1078,6 +1100,16 @@ module partition_engine_tb;
              sad_transfers, cmd_transfers, col_transfers, dec_transfers, core_resets, ms_resets, test_resets);
     $display("SUMMARY merge check: %0d CTUs, %0d merge or skip CUs, %0d errors",
              checker_ctus, checker_merge_cus, checker_errors);
+    $display("SUMMARY revision %s: %0d headers with bit 27 set, %0d with it clear",
+             revision, flag_set, flag_clear);
+
+    // Every run emits chained CTUs, and a reset outside test_mode breaks the
+    // chain, so such a run must also emit unchained ones.
+    if (revision == "a1") begin
+      if (flag_set == 0) closing_error("no header with the chained flag set");
+      if (core_resets + ms_resets > 0 && flag_clear == 0)
+        closing_error("no header with the chained flag clear, though the chain was broken by a reset");
+    end
     if (test_name == "workload") begin
       if (headers_timed < 5) begin
         note_error("too few CTUs to measure the throughput");
@@ -1102,6 +1134,7 @@ module partition_engine_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("revision=%s", revision));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_ns));
     void'($urandom(seed));
@@ -1110,8 +1143,9 @@ module partition_engine_tb;
     clk_ps      = int'(clk_ns * 1000.0);
     ms_ps       = int'(ms_clk_ns * 1000.0);
     ms_phase_ps = 100 + int'((seed * 7919 + test_name.len() * 1013) % (ms_ps - 200));
-    $display("RUN test=%s case=%s seed=%0d clk %0d ps, ms_clk %0d ps at phase %0d ps",
-             test_name, case_name, seed, clk_ps, ms_ps, ms_phase_ps);
+    $display("RUN test=%s case=%s seed=%0d revision=%s clk %0d ps, ms_clk %0d ps at phase %0d ps",
+             test_name, case_name, seed, revision, clk_ps, ms_ps, ms_phase_ps);
+    if (revision != "a0" && revision != "a1") fatal($sformatf("unknown revision %s", revision));
 
     load_case();
     total_ctus = ctu_count;

@@ -342,7 +342,8 @@ def test_generated_case_round_trip(tmp_path, name):
     gen_cases.finish(stream, tmp_path)
 
     widths = {"sad.hex": 32, "cmd.hex": 16, "col.hex": 8, "dec.hex": 16,
-              "dec_unchained.hex": 16, "ctu.hex": 16, "len.hex": 8}
+              "dec_unchained.hex": 16, "dec_a1.hex": 16, "dec_unchained_a1.hex": 16,
+              "ctu.hex": 16, "len.hex": 8}
     lines = {file: read_lines(tmp_path / file) for file in widths}
     for file, width in widths.items():
         assert all(len(line) == width and line == line.lower() for line in lines[file]), file
@@ -368,6 +369,11 @@ def test_generated_case_round_trip(tmp_path, name):
     assert decided == dec
     assert [word for ctu in ctus for word in model.decide_unchained(ctu).words] == alone
 
+    decided = [word for result in model.decide_stream(ctus, "a1") for word in result.words]
+    assert decided == [int(line, 16) for line in lines["dec_a1.hex"]]
+    alone = [word for ctu in ctus for word in model.decide_unchained(ctu, "a1").words]
+    assert alone == [int(line, 16) for line in lines["dec_unchained_a1.hex"]]
+
 
 def test_committed_cases_are_current(tmp_path):
     folder = ROOT / "tests" / "cases"
@@ -377,7 +383,78 @@ def test_committed_cases_are_current(tmp_path):
     for name in names:
         n = int(read_lines(folder / name / "len.hex")[6], 16)
         gen_cases.finish(gen_cases.CASES[name](n), tmp_path / name)
-        for file in ("sad.hex", "cmd.hex", "col.hex", "dec.hex", "dec_unchained.hex", "ctu.hex",
-                     "len.hex"):
+        for file in ("sad.hex", "cmd.hex", "col.hex", "dec.hex", "dec_unchained.hex", "dec_a1.hex",
+                     "dec_unchained_a1.hex", "ctu.hex", "len.hex"):
             assert (tmp_path / name / file).read_text() == (folder / name / file).read_text(), \
                 "%s/%s is stale: run model/gen_cases.py" % (name, file)
+
+
+# ------------------------------------------------------------------------------
+# Chained flag of the decision header
+# ------------------------------------------------------------------------------
+
+FIELD = 0xFF << 20
+FLAG = 1 << model.CHAINED_BIT
+
+
+def headers(words):
+    return [word for word in words if word >> 63]
+
+
+def chaining_stream(revision):
+    engine = model.Engine(revision)
+    config = Config(10, 9, 16, 1)
+    results = []
+    for ctu_x, ctu_y in ((0, 0), (1, 0), (2, 0), (0, 1), (2, 1), (0, 2)):
+        ctu = make_ctu(config, [(0, 0, 0)], ctu_x=ctu_x, ctu_y=ctu_y)
+        results.append(engine.decide(ctu))
+    return results
+
+
+def test_chained_flag_by_revision():
+    a0 = chaining_stream("a0")
+    a1 = chaining_stream("a1")
+    assert [result.chained for result in a1] == [True, True, True, True, False, False]
+    for before, after in zip(a0, a1):
+        assert before.words[0] & FIELD == 0
+        assert after.words[0] & FIELD == int(after.chained) * FLAG
+        assert after.words[0] & ~FLAG == before.words[0]
+        assert after.words[1:] == before.words[1:]
+    assert model.decide_unchained(a1[0].ctu, "a1").words[0] & FIELD == 0
+
+
+def test_unknown_revision():
+    ctu = make_ctu(Config(10, 4, 4, 1), [(0, 0, 0)])
+    with pytest.raises(ValueError):
+        model.decide_unchained(ctu, "b0")
+
+
+def read_words(path):
+    return [int(line, 16) for line in read_lines(path)]
+
+
+def committed_cases():
+    folder = ROOT / "tests" / "cases"
+    names = [name for name in gen_cases.CASES if (folder / name / "len.hex").exists()]
+    if not names:
+        pytest.fail("no generated cases under tests/cases")
+    return [folder / name for name in names]
+
+
+def test_committed_a0_headers_leave_the_field_zero():
+    for case in committed_cases():
+        for file in ("dec.hex", "dec_unchained.hex"):
+            fields = {word & FIELD for word in headers(read_words(case / file))}
+            assert fields == {0}, "%s/%s" % (case.name, file)
+
+
+def test_committed_a1_headers_carry_the_chained_flag():
+    for case in committed_cases():
+        ctus, _ = model.read_case(case)
+        chained = [result.chained for result in model.decide_stream(ctus)]
+        expected = [int(flag) * FLAG for flag in chained]
+        words = headers(read_words(case / "dec_a1.hex"))
+        assert [word & FIELD for word in words] == expected, case.name
+        alone = headers(read_words(case / "dec_unchained_a1.hex"))
+        assert {word & FIELD for word in alone} == {0}, case.name
+        assert {word & FIELD for word in words + alone} == {0, FLAG}, case.name
