@@ -5,7 +5,8 @@
 
 THREADS    ?= 4
 BUILD_DIR  ?= build/partition_engine
-RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN     ?= design.json
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
 
 include tools/flow.mk
 
@@ -77,7 +78,7 @@ define write_stamp
 endef
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
-	$(if $(RTL_FILES),,$(error no RTL files: design.json lists none and RTL_FILES is empty))
+	$(if $(RTL_FILES),,$(error no RTL files: $(DESIGN) lists none and RTL_FILES is empty))
 	$(call write_stamp,$(SYNTH_INPUTS))
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
@@ -572,3 +573,5 @@ spares-fault: $(FINAL_DB) $(SPARE_CHECK_INPUTS) tests/cases/spare_damage.tcl
 	    echo "no failure of $$item"; exit 1; }; done
 	@grep '^FAIL' $(CHECK_DIR)/spares_fault.log
 	@echo "the spare check failed the damaged layout as expected"
+
+include metal.mk

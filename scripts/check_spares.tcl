@@ -15,7 +15,8 @@
 #           standard-cell area (every placed cell but macros, fill and taps)
 #   reach   every register lies within spare_reach (Manhattan, centre to the
 #           nearest cell of the cluster) of a cluster that holds every logic
-#           kind intact and an intact flop of the register's domain
+#           kind intact and an intact flop of the register's domain (in a
+#           metal revision given as INFO, since used spares leave clusters)
 #   used    (a metal revision) the spares that CHECK_USED names are in use:
 #           none of their inputs is on a tie any more
 # CHECK_DAMAGE names a script that damages the database first, for the
@@ -287,10 +288,16 @@ dict for {name clock} $register_domain {
         if {$beyond <= 10} { puts [format "beyond: %s (%s) at %.1f %.1f, %.1f um" $name $clock $x $y $nearest] }
     }
 }
-verdict reach [expr {$beyond == 0 && [dict size $register_domain] > 0}] \
-    [format "%d registers, %d whole clusters, farthest %s (%s), %d beyond %.0f um" \
+# Reach is the plan's target for A0. In a metal revision the clusters whose
+# spares are taken are no longer whole, and the figure is given as news only.
+set reach_text [format "%d registers, %d whole clusters, farthest %s (%s), %d beyond %.0f um" \
          [dict size $register_domain] [dict size $full] \
          [expr {$worst < 1e9 ? [format "%.1f um" $worst] : "none reached"}] $worst_name $beyond $spare_reach]
+if {[llength $used]} {
+    puts "INFO reach $reach_text (spares in use)"
+} else {
+    verdict reach [expr {$beyond == 0 && [dict size $register_domain] > 0}] $reach_text
+}
 
 # ---- Use --------------------------------------------------------------------
 
