@@ -377,7 +377,8 @@ eco-check: $(ECO_DB) $(ECO_BASE_CELLS) $(ECO_CHECK_INPUTS)
 	CHECK_DB=$(ECO_DB) CHECK_BASE=$(ECO_BASE_CELLS) $(call run_layout,scripts/check_eco.tcl,$(ECO_CHECK_DIR)/eco.log)
 	@grep -E '^(PASS|FAIL)' $(ECO_CHECK_DIR)/eco.log
 
-# The check must fail a copy of the ECO database in which one flop has moved.
+# The check must fail a copy of the ECO database in which one flop and one
+# spare have moved.
 eco-check-fault: $(ECO_DB) $(ECO_BASE_CELLS) $(ECO_CHECK_INPUTS) tests/cases/eco_flop_move.tcl
 	@if CHECK_DB=$(ECO_DB) CHECK_BASE=$(ECO_BASE_CELLS) CHECK_DAMAGE=tests/cases/eco_flop_move.tcl \
 	    $(layout_session) scripts/check_eco.tcl > $(ECO_CHECK_DIR)/fault.log 2>&1; then \
@@ -385,8 +386,10 @@ eco-check-fault: $(ECO_DB) $(ECO_BASE_CELLS) $(ECO_CHECK_INPUTS) tests/cases/eco
 	@grep '^eco damage' $(ECO_CHECK_DIR)/fault.log
 	@grep -q '^FAIL flops' $(ECO_CHECK_DIR)/fault.log || { tail -n 20 $(ECO_CHECK_DIR)/fault.log; \
 	    echo "no failure of flops"; exit 1; }
+	@grep -q '^FAIL spares' $(ECO_CHECK_DIR)/fault.log || { tail -n 20 $(ECO_CHECK_DIR)/fault.log; \
+	    echo "no failure of spares"; exit 1; }
 	@grep '^FAIL' $(ECO_CHECK_DIR)/fault.log
-	@echo "the ECO check failed the moved flop as expected"
+	@echo "the ECO check failed the moved flop and spare as expected"
 
 # The ECO revision keeps the base's synthesized netlist, and has the col_
 # pins in the upper third of the east edge. The floorplan check must find
@@ -561,14 +564,14 @@ eco-spares: $(ECO_FINAL_DB) $(SPARE_CHECK_INPUTS)
 	$(call check_spares,$(ECO_FINAL_DB),$(ECO_CHECK_DIR)/spares.log)
 
 # The check must fail a copy of the layout whose clusters lack a kind and
-# where one spare is untied.
+# where one spare is untied, and the spares' area against a share of 0.5%.
 spares-fault: $(FINAL_DB) $(SPARE_CHECK_INPUTS) tests/cases/spare_damage.tcl
 	@mkdir -p $(CHECK_DIR)
-	@if CHECK_DB=$(FINAL_DB) CHECK_DAMAGE=tests/cases/spare_damage.tcl \
+	@if CHECK_DB=$(FINAL_DB) CHECK_DAMAGE=tests/cases/spare_damage.tcl CHECK_AREA_SHARE=0.005 \
 	    $(layout_session) scripts/check_spares.tcl > $(CHECK_DIR)/spares_fault.log 2>&1; then \
 	    echo "the spare check passed a damaged layout"; exit 1; fi
 	@grep '^spare damage' $(CHECK_DIR)/spares_fault.log
-	@for item in cells intact reach; do \
+	@for item in cells intact area reach; do \
 	    grep -q "^FAIL $$item" $(CHECK_DIR)/spares_fault.log || { tail -n 20 $(CHECK_DIR)/spares_fault.log; \
 	    echo "no failure of $$item"; exit 1; }; done
 	@grep '^FAIL' $(CHECK_DIR)/spares_fault.log

@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
         set kind clock
     } elseif {[dict exists $flop_names $name]} {
         set kind flop
+    } elseif {[string match spare_c* $name]} {
+        set kind spare
     } elseif {[[$inst getMaster] isBlock]} {
         set kind macro
     } else {
@@ -103,6 +105,11 @@ verdict [expr {$count > 0 && [llength $wrong] == 0}] clock-tree \
 lassign [frozen_kind flop] count wrong
 verdict [expr {$count > 0 && [llength $wrong] == 0}] flops \
     "$count flops, [llength $wrong] changed [lrange $wrong 0 3]"
+
+# Spare logic cells and their ties (the spare flops are flops above)
+lassign [frozen_kind spare] count wrong
+verdict [expr {$count > 0 && [llength $wrong] == 0}] spares \
+    "$count spare cells and ties, [llength $wrong] changed [lrange $wrong 0 3]"
 
 # ---- Disturbed cells --------------------------------------------------------
 

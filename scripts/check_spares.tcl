@@ -31,7 +31,8 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set used  [expr {[info exists ::env(CHECK_USED)] ? $::env(CHECK_USED) : {}}]
-set spare_area_share 0.02
+# The specification's share; CHECK_AREA_SHARE sets another for the fault test.
+set spare_area_share [expr {[info exists ::env(CHECK_AREA_SHARE)] ? $::env(CHECK_AREA_SHARE) : 0.02}]
 
 if {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne ""} {
     source $::env(CHECK_DAMAGE)
@@ -256,7 +257,7 @@ foreach inst [$block getInsts] {
 }
 set share [expr {$cell_area > 0 ? $spare_total_area / $cell_area : 1.0}]
 verdict area [expr {$share <= $spare_area_share}] \
-    [format "%.1f um2 of %.1f um2 standard-cell area, %.2f%% (at most %.0f%%)" \
+    [format "%.1f um2 of %.1f um2 standard-cell area, %.2f%% (at most %.2f%%)" \
          $spare_total_area $cell_area [expr {100 * $share}] [expr {100 * $spare_area_share}]]
 
 # ---- Reach ------------------------------------------------------------------
