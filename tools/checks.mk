@@ -24,7 +24,7 @@ STAGES_NETLIST      := $(EQUIV_DIR)/stages/synth.v
 
 .PHONY: equiv equiv-place scan-sim scan-sim-fault xcheck xcheck-fault cells \
         scan-sim-final scan-sim-final-fault xcheck-final xcheck-final-fault \
-        model-tests signoff-function ci
+        model-tests signoff-function signoff-function-a1 ci
 
 # ---- Placed netlist ---------------------------------------------------------
 
@@ -186,9 +186,14 @@ model-tests:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/function
 
-CI_STEPS := model-tests signoff-function place check-floorplan check-floorplan-fault \
+# The bench of revision A1 on its own RTL
+signoff-function-a1:
+	signoff run signoff/partition_engine_a1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD_DIR)/signoff/function-a1
+
+CI_STEPS := model-tests signoff-function signoff-function-a1 place check-floorplan check-floorplan-fault \
             equiv equiv-place early scan-sim scan-sim-fault xcheck xcheck-fault cells \
             clock-report clock-report-fault macro-clock macro-clock-fault hold-cells \
+            spares spares-fault a1-layers a1-layers-fault a1-spares a1-paths \
             mutant-proofs mutant-proofs-fault mutant-probes
 
 # Every step runs, even after a failure, so that one run shows all that
