@@ -17,7 +17,7 @@ METAL_INPUTS     := metal/a1.tcl metal/settings.tcl $(COMMON) flow/settings/plac
 METAL_VIEWS_IN   := $(COMMON) $(CONSTRAINTS) flow/final.tcl flow/extract.tcl
 METAL_GDS_IN     := flow/settings/common.tcl flow/stream.tcl flow/merge_gds.py
 
-.PHONY: a1 a1-views a1-gds a1-synth a1-layers a1-layers-fault a1-spares a1-paths \
+.PHONY: a1 a1-views a1-gds a1-synth a1-layers a1-layers-fault a1-spares a1-paths a1-paths-fault \
         eco-a1 eco-a1-views eco-a1-gds eco-a1-layers eco-a1-spares eco-a1-paths a1-all
 
 # $(call metal_stage,OUT_DIR,BASE_DB,SDC)
@@ -168,4 +168,16 @@ eco-a1-paths: $(ECO_A1_VIEWS) scripts/metal_paths.tcl
 	    PATHS_USED="$$(cat $(ECO_A1_DIR)/route/spares_used.txt)" PATHS_REPORT=$(ECO_A1_DIR)/final/paths.rpt \
 	    $(call run_layout,scripts/metal_paths.tcl,$(ECO_A1_DIR)/final/paths.log); cat $(ECO_A1_DIR)/final/paths.rpt
 
-a1-all: a1-views a1-gds a1-layers a1-spares a1-paths eco-a1-views eco-a1-gds eco-a1-layers eco-a1-spares eco-a1-paths
+# The report must fail a spare that is not in use, since no timed path passes
+# a tied spare.
+a1-paths-fault: $(A1_VIEWS) scripts/metal_paths.tcl
+	@if PATHS_DB=$(A1_FINAL_DB) PATHS_VIEWS=$(A1_DIR)/views PATHS_SDC=constraints/func.sdc \
+	    PATHS_USED=spare_c00_nand2_1_0 PATHS_REPORT=$(A1_DIR)/final/paths_fault.rpt \
+	    $(layout_session) scripts/metal_paths.tcl > $(A1_DIR)/final/paths_fault.log 2>&1; then \
+	    echo "the path report passed an unused spare"; exit 1; fi
+	@grep -q '^FAIL .*paths not found' $(A1_DIR)/final/paths_fault.rpt || \
+	    { tail -n 20 $(A1_DIR)/final/paths_fault.log; echo "no failure for the unused spare"; exit 1; }
+	@grep '^FAIL' $(A1_DIR)/final/paths_fault.rpt
+	@echo "the path report failed the unused spare as expected"
+
+a1-all: a1-views a1-gds a1-layers a1-layers-fault a1-spares a1-paths a1-paths-fault eco-a1-views eco-a1-gds eco-a1-layers eco-a1-spares eco-a1-paths

@@ -456,8 +456,10 @@ pins. The top level must budget its own drop on top of this one.
 Every flop is a scan flop, swapped in after the floorplan. Eight chains are
 stitched by location after global placement, six in the ``clk`` domain and
 two in the ``ms_clk`` domain, each within one domain and balanced within 10%
-of its domain's mean. Once the clock trees stand, each domain's chains are
-cut again at the same lengths (1,695 and 732 flops): flops are taken leaf by
+of its domain's mean. The spare flops of section 11 are in the chains of
+their domain. Once the clock trees stand, each domain's chains are cut again
+at equal lengths (1,704 or 1,705 flops on ``clk`` and 738 or 739 on
+``ms_clk`` from release 1.2; 1,695 and 732 before): flops are taken leaf by
 leaf of the tree, with the leaves under one parent net together, in the
 placement's stripes, so that neighbours in a chain share a leaf but where a
 leaf ends or a chain is cut. No chain ends on a synchronizer's first stage.
@@ -478,3 +480,170 @@ neighbour outside itself.
 The flag is the chaining register of the neighbour unit, which is loaded with
 ``ctu_x``, ``ctu_y`` and ``picture`` when the CTU's merge pass is prepared and
 travels with them through the merge unit and the CU tree to the header.
+
+11 Spare cells
+==============
+
+From release 1.2 the layout of revision A0 holds spare cells, so that a
+later change of function can be made in the metal layers alone (section 12).
+The spares are part of A0 in both the base and the ECO revision; the RTL is
+unchanged.
+
+11.1 Kinds and clusters
+-----------------------
+
+A cluster holds the logic spares below, every input on a tie cell and every
+output open, and the scan flops that section 11.2 gives it.
+
+=================  =====  ==========  ==========================================
+Cell               Count  Area, um2   Use
+=================  =====  ==========  ==========================================
+sg13g2_nand2_1     2      7.26 each   NAND, AND with an inverter
+sg13g2_nor2_1      2      7.26 each   NOR, OR with an inverter
+sg13g2_inv_1       2      5.44 each   inversion, polarity of a patch
+sg13g2_a21oi_1     1      9.07        AND-OR term into a next state
+sg13g2_o21ai_1     1      9.07        OR-AND term, gating of a term
+sg13g2_mux2_1      1      18.14       select, hold of a register
+sg13g2_xor2_1      1      14.52       compare, parity
+sg13g2_buf_2       1      9.07        a long new net
+sg13g2_sdfrbpq_1   0-2    63.50 each  a new register (section 11.2)
+sg13g2_tielo       3      7.26 each   ties of the logic inputs and flop D
+sg13g2_tiehi       0-1    7.26        tie of the flops' RESET_B
+=================  =====  ==========  ==========================================
+
+The drives are the smallest of the kit, since a spare serves a short local
+path; the buffer is a _2 for a net that a patch must carry across a
+cluster's reach. A tie cell drives at most eight inputs, Liberty's fanout
+limit. The logic spares and the ties are kept (dont_touch) from their
+creation on, so that no repair sizes, moves or removes them and no repair
+takes one into use; the flops are left free, because the tree builder takes
+no kept sink, and repair never removes a register.
+
+Clusters are placed after global placement:
+
+- on a diamond lattice of pitch 185 um, the densest that puts every point
+  of the core within 185 um (Manhattan) of a centre; a centre on a macro,
+  its halo or the keep-out moves to the nearest free place, and a centre
+  with no register within 185 um is dropped;
+- one more for each register then left beyond 185 um, at its place;
+- one before the middle of each SRAM's pin edge, 25 um outside the macro,
+  for changes at the SRAM inputs, where the hold cells lie (section 6.1).
+
+The cells of a cluster are put on its centre and legalized with the rest,
+which spreads them over at most 58 um (32 um on average).
+
+11.2 Spare flops
+----------------
+
+A cluster's flops are given per domain, by a greedy cover: the cluster that
+reaches most registers of the domain within 185 um that no flop reaches yet
+takes the next flop of that domain. After legalization, a register left
+beyond 185 um of every cell of the clusters with a flop of its domain gives
+the nearest cluster without one such a flop; none was needed in release
+1.2. Each spare flop has D on a tielo, RESET_B on a tiehi and its clock pin
+on its domain's clock (``clk`` or ``ms_clk``) with no clock gate between, so
+the tree builder hangs it on the domain's tree in A0 and no metal revision
+touches a clock net. Its scan enable is ``scan_en``.
+
+The spare flops are in the scan chains. A spare that a metal revision takes
+into use keeps its chain, so the revision's registers stay scannable and no
+chain is rewired: the chain order, its length and the shift timing are
+fixed in A0. An unused spare flop shifts like any other and holds 0 in
+functional mode.
+
+11.3 Targets and figures
+------------------------
+
+================================================  ==========  ==============
+Target                                            Limit       Release 1.2
+================================================  ==========  ==============
+Spare area, ties included, share of the           at most 2%  13,813 um2,
+standard-cell area (placed cells less fill)                   1.19%
+Every register within 200 um (Manhattan,          200 um      farthest
+centre to the nearest cell) of a cluster that                 180.1 um
+holds every logic kind intact and a flop of
+the register's domain
+Spares kept through every repair, none taken      all         all 1,165
+by the flow's repair                                          intact
+================================================  ==========  ==============
+
+Release 1.2 has 74 clusters: 60 on the lattice, 5 for lone registers and 9
+at the SRAM pin edges. They hold 148 NAND2, 148 NOR2, 148 INV, 74 of each
+other logic kind, 69 scan flops (56 on ``clk``, 13 on ``ms_clk``: 47
+clusters with a ``clk`` flop, 4 with an ``ms_clk`` flop, 9 with both and 14
+with none), 222 tielo and 60 tiehi, 1,165 cells in all. ``make spares``
+reports these figures on the final layout (``make eco-spares`` on the ECO
+revision's) and ``make spares-fault`` fails a copy whose clusters lack the
+XOR spare and where one NAND spare is untied, and the area against a share
+of 0.5%. The ECO check (``make eco-check``) finds every spare cell and tie
+of the base unchanged in the ECO revision.
+
+The first plan, on a 170 um lattice with a flop of each domain in every
+cluster whose reach held that domain's registers, had 84 clusters and 104
+flops, and took the workload's power to 50.15 mW, over the 50.0 mW target;
+the greedy cover of section 11.2 gives the figures above
+(run record "Spare cells of release 1.2").
+
+12 Metal-only revisions
+=======================
+
+A metal-only revision changes the wiring of A0 on the fewest layers that
+close, and nothing below them: the same cells in the same places, fill and
+clock tree included. Its change is made with the spares of section 11 and
+the ties already placed.
+
+12.1 Revision A1
+----------------
+
+A1 sets the ``chained`` flag of the decision header (section 10). In the A0
+netlist, header bit 27 is written through the enabled register
+``u_cu_tree.u_writer.queue_a_wdata[27]``, whose next state is 0 while a
+header's low half is written. A1 adds that case with four spares of the
+cluster nearest the register (42.7 um away in both revisions):
+
+==========================  ==================================================
+Spare                       Function
+==========================  ==================================================
+``spare_c28_nand2_1_0``     NOT (low half written AND ``word_kind`` = header)
+``spare_c28_inv_1_0``       low half of a header written
+``spare_c28_a21oi_1_0``     NOT ((that AND ``chained``) OR A0 next state)
+``spare_c28_inv_1_1``       A1 next state, to the register's D
+==========================  ==================================================
+
+"Low half written" is the A0 net of ``write_state`` = WRITE_LOW with the
+queue not full, ``word_kind`` = header the A0 net of the two ``word_kind``
+bits at 0, and ``chained`` the neighbour unit's chaining register. The
+change is made by ``metal/a1.tcl`` on each revision's routed A0: the
+spares' inputs leave their ties, the nets that lose a pin lose their wires,
+the nets that only gain one keep theirs, and the global router routes the
+changed nets on Metal1 to Metal3 alone. Metal1 and Metal2 alone did not
+close: the router then took 474 nets apart and added antenna cells.
+
+Masks of A1: Metal1, Via1, Metal2, Via2 and Metal3. Every shape on Via3 and
+above is that of A0, as are the cells, their places, the fill, the grid and
+the pins (``make a1-layers``, ``make eco-a1-layers``; sign-off's frozen
+check against the A0 layout).
+
+The worst path through each pin of the four spares, in both revisions alike
+(``make a1-paths`` and ``make eco-a1-paths`` on the extracted A1 layouts,
+slack in ns; ``make a1-paths-fault`` fails an unused spare, which lies on no
+timed path):
+
+=============================  ================================  =====  =====  =====  =====
+Pin                            Worst path from                   Setup  Hold   Setup  Hold
+                                                                 slow   slow   fast   fast
+=============================  ================================  =====  =====  =====  =====
+nand2 A, Y, inv_1_0, a21oi A1  ``read_pointer[2]`` (queue full)  4.920  1.110  6.880  0.410
+nand2 B                        ``word_kind[0]``                  5.710  1.200  7.190  0.430
+a21oi A2                       ``chained``                       6.770  0.880  7.580  0.310
+a21oi B1, Y, inv_1_1           ``read_pointer[4]`` (A0 next      3.330  0.750  6.330  0.260
+                               state)
+=============================  ================================  =====  =====  =====  =====
+
+Every path ends at ``u_cu_tree.u_writer.queue_a_wdata[27]``. Thirteen nets
+are routed differently from A0 in each revision: the four new nets, the
+four A0 nets that gained or lost a pin (``_02012_``, ``_02041_``,
+``_02206_`` and the chaining register's output), the cluster's two tie nets
+that lost loads, and three neighbours that the router moved on Metal1 to
+Metal3 (``_02038_``, ``_03944_``, ``word_kind[0]``).
+

@@ -3,10 +3,10 @@
 # Slack of the paths through the cells that a metal revision changed
 #------------------------------------------------------------------------------
 
-# Every path through the output of a spare taken into use, and every path
-# into the register whose next state the revision changes, is timed for setup
-# and hold at the slow and fast corners on the extracted parasitics. A path
-# that can't be found fails the report, since each changed pin lies on one.
+# The worst path through each pin of a spare taken into use, inputs and
+# output, is timed for setup and hold at the slow and fast corners on the
+# extracted parasitics; together they hold every path that the revision
+# changed. A pin on no timed path fails the report, since each lies on one.
 
 source flow/settings/common.tcl
 
@@ -32,7 +32,7 @@ foreach name $used {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} { error "no spare $name" }
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
+        if {![$iterm isOutputSignal] && ![$iterm isInputSignal]} continue
         set pin "$name/[[$iterm getMTerm] getName]"
         foreach corner {slow fast} {
             set slacks {}
