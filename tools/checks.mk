@@ -193,7 +193,7 @@ signoff-function-a1:
 CI_STEPS := model-tests signoff-function signoff-function-a1 place check-floorplan check-floorplan-fault \
             equiv equiv-place early scan-sim scan-sim-fault xcheck xcheck-fault cells \
             clock-report clock-report-fault macro-clock macro-clock-fault hold-cells \
-            spares spares-fault a1-layers a1-layers-fault a1-spares a1-paths \
+            spares spares-fault a1-layers a1-layers-fault a1-spares a1-paths a1-paths-fault \
             mutant-proofs mutant-proofs-fault mutant-probes
 
 # Every step runs, even after a failure, so that one run shows all that
