@@ -578,3 +578,15 @@ spares-fault: $(FINAL_DB) $(SPARE_CHECK_INPUTS) tests/cases/spare_damage.tcl
 	@echo "the spare check failed the damaged layout as expected"
 
 include metal.mk
+
+# ---- Spare picture ----------------------------------------------------------
+
+.PHONY: doc-spare-picture
+
+# Spare clusters of the base, with the spares that A1 takes, copied to doc/
+doc-spare-picture: $(FINAL_DEF) $(A1_FINAL_DEF) scripts/spare_picture.py
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set"; exit 1; }
+	@mkdir -p $(DOC_BUILD)
+	$(PYTHON_EXE) scripts/spare_picture.py $(FINAL_DEF) $(DOC_BUILD)/spares.png --a1 $(A1_FINAL_DEF) \
+	    --used $$(cat $(A1_DIR)/route/spares_used.txt) --title "partition_engine, spare clusters, A0 base"
+	cp $(DOC_BUILD)/spares.png doc/
