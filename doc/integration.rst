@@ -9,7 +9,9 @@ integration.rst -- notes for chip integration
 macros. Its outline is 2291.52 x 1636.74 um. It is delivered in two
 revisions, base and ECO, which differ only in the ``col_`` pin placement and
 in the budgets of the ``dec_`` and ``col_`` ports. Both revisions have the
-same outline, keep-out, power pins, clock entry points and clock tree.
+same outline, keep-out, power pins, clock entry points and clock tree. From
+release 1.2 each revision's layout (A0) has a metal-only revision, A1, which
+differs in one field of the decision header (section 10).
 
 2 Hand-off views
 ================
@@ -294,5 +296,31 @@ receiving registers. Paths of the ``sad_`` and ``cmd_`` interfaces need
 
 Scan uses eight chains, ``scan_in[5:0]`` and ``scan_out[5:0]`` on ``clk`` and
 ``scan_in[7:6]`` and ``scan_out[7:6]`` on ``ms_clk``, shifted at 25 MHz with
-``scan_en`` and ``test_mode`` at 1. ``test_mode`` holds every internal reset
+``scan_en`` and ``test_mode`` at 1. From release 1.2 the chains hold 1,704
+or 1,705 flops on ``clk`` and 738 or 739 on ``ms_clk``, spare flops
+included (specification, section 11.2); a metal-only revision keeps them. ``test_mode`` holds every internal reset
 inactive. The SRAMs' BIST ports are tied inactive inside the block.
+
+10 Spare cells and metal-only revisions
+=======================================
+
+From release 1.2 each revision's layout, A0, holds 74 clusters of spare
+cells (specification, section 11), and each has a metal-only revision, A1,
+which sets the decision header's ``chained`` flag (interface, section 3.4).
+A1 changes only Metal1, Via1, Metal2, Via2 and Metal3: the base layers,
+Via3 and above, the pins, the outline and the clock tree are A0's, so an A1
+tape-out reuses A0's masks from Metal4 up and below Metal1.
+
+The views of A1 are those of A0 for the top level. A1's abstract (LEF) is
+A0's byte for byte in both revisions, and its Liberty tables differ from
+A0's by at most 0.49 ps at slow, 0.29 ps at typical and 0.05 ps at fast,
+since no port path passes the change (``make a1-views`` and ``make
+eco-a1-views`` build them, compared value by value on the working build of
+release 1.2). The top level that reads the header must take bit 27 as
+described for its revision; the port budgets are those of each revision.
+
+The GDS of each A1 is ``build/partition_engine/a1/final/final.gds`` and
+``build/partition_engine/eco/a1/final/final.gds`` (``make a1-gds`` and
+``make eco-a1-gds``), signed off by ``signoff/partition_engine_a1.toml`` and
+``signoff/partition_engine_eco_a1.toml``.
+

@@ -371,7 +371,8 @@ SRAM macros, 40,257 instances in all; sign-off's cell figures count the
 standard cells. Utilization is given by two rules, each named where it is
 used: the rule above (52.8%), which sizes the outline, and the layout's
 cells, fillers aside, with the macros over the whole core, as sign-off
-counts it (53.3% in release 1.1, 55.2% in 1.0). Hold cells are counted by
+counts it (53.7% in release 1.2 with the spares of section 11, 53.3% in
+1.1, 55.2% in 1.0). Hold cells are counted by
 the rule of section 6.1.
 
 7.2 Macros

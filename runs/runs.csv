@@ -23,3 +23,11 @@ clock_plan_1_1 extracted hold,2026-12-23,64ffe18 with the flow's edits,final vie
 clock_plan_1_1 kept,2026-12-23,4a8284b,sign-off (layout checks),0.759,,0.00,0.041,0,0,,"1,114 hold cells (717 SRAM, 20 scan, 377 data), skew 0.479 ns, 49.06 mW, cell area 1,142,092 um2"
 release_1_1 base,2026-12-23,4a8284b clean checkout (released as b2e5131),sign-off,0.759,3.62,0.00,0.041,0,0,1954773,"partition_engine: SIGNOFF OPEN, 31 passed, open: mutants; release-base: SIGNOFF FAIL, failed: mutants; 1,114 hold cells, 49.06 mW"
 release_1_1 eco,2026-12-24,b2e5131 on the 4a8284b build,sign-off,0.759,3.62,0.00,0.041,0,0,1954773,"partition_engine_eco: SIGNOFF OPEN, 32 passed, open: mutants; release-eco: SIGNOFF FAIL, failed: mutants; first run at 4a8284b failed record (disturbed_share)"
+spares_1_2 170 um lattice,2026-12-24,b6b861c with the spare script of the time,sign-off (layout checks),0.822,,0.00,0.022,0,0,1164291,"84 clusters, 104 spare flops, 17,425 um2; 50.15 mW (clock 12.09 mW) over the 50.0 mW target; 1,213 hold cells"
+spares_1_2 185 um greedy cover,2026-12-24,fdab411,sign-off (layout checks),0.699,,0.00,0.045,0,0,1155922,"74 clusters, 69 spare flops, 13,813 um2 (1.19%); 48.96 mW (clock 11.04 mW); 1,117 hold cells; farthest register 180.1 um"
+metal_a1 1 layer-limited detailed route,2026-12-24,e4255eb's stage before its fixes,A1 route,,,,,0,1104941,,"every net of A0 routed again on Metal1 to Metal3"
+metal_a1 2 no timing data,2026-12-24,e4255eb's stage before its fixes,A1 route,,,,,0,10,,"changed nets left unrouted (10 opens); 6 nets lost wires"
+metal_a1 3 whole nets all layers,2026-12-24,e4255eb's stage before its fixes,A1 route,,,,,0,0,,"12 nets differ on Metal1 to Metal5 and Via1 to Via4"
+metal_a1 4 kept,2026-12-24,e4255eb,A1 route,,,,,0,0,,"13 nets differ on Metal1 to Metal3, Via1, Via2; no cell changed; changed paths setup >= 3.330 ns, hold >= 0.260 ns"
+metal_a1 5 Metal1-Metal2,2026-12-24,e4255eb's stage with Metal1-Metal2,A1 route,,,,,0,0,,"474 nets differ up to Metal5; antenna cells added and fillers replaced"
+release_1_2 base A0,2026-12-24,5d2ec02 (layout of fdab411's flow),sign-off,0.699,3.93,0.00,0.045,0,0,1155922,"partition_engine: SIGNOFF OPEN, 30 passed, open: mutants (25 of 30); 48.96 mW, clock 11.04 mW; IR 0.079%"
