@@ -18,6 +18,7 @@ METAL_VIEWS_IN   := $(COMMON) $(CONSTRAINTS) flow/final.tcl flow/extract.tcl
 METAL_GDS_IN     := flow/settings/common.tcl flow/stream.tcl flow/merge_gds.py
 
 .PHONY: a1 a1-views a1-gds a1-synth a1-layers a1-layers-fault a1-spares a1-paths a1-paths-fault \
+        a1-clock-report eco-a1-clock-report \
         eco-a1 eco-a1-views eco-a1-gds eco-a1-layers eco-a1-spares eco-a1-paths a1-all
 
 # $(call metal_stage,OUT_DIR,BASE_DB,SDC)
@@ -168,6 +169,19 @@ eco-a1-paths: $(ECO_A1_VIEWS) scripts/metal_paths.tcl
 	    PATHS_USED="$$(cat $(ECO_A1_DIR)/route/spares_used.txt)" PATHS_REPORT=$(ECO_A1_DIR)/final/paths.rpt \
 	    $(call run_layout,scripts/metal_paths.tcl,$(ECO_A1_DIR)/final/paths.log); cat $(ECO_A1_DIR)/final/paths.rpt
 
+# The clock check on each routed A1 with its extracted parasitics
+a1-clock-report: $(A1_VIEWS) scripts/clock_report.tcl
+	CLOCK_DB=$(A1_DB) CLOCK_SPEF_SLOW=$(A1_DIR)/views/partition_engine_slow.spef \
+	    CLOCK_SPEF_FAST=$(A1_DIR)/views/partition_engine_fast.spef \
+	    $(call run_layout,scripts/clock_report.tcl,$(A1_DIR)/final/clock_route.log)
+	@grep -E '^(PASS|FAIL)' $(A1_DIR)/final/clock_route.log
+
+eco-a1-clock-report: $(ECO_A1_VIEWS) scripts/clock_report.tcl
+	CLOCK_DB=$(ECO_A1_DB) CLOCK_SDC=eco/func.sdc CLOCK_SPEF_SLOW=$(ECO_A1_DIR)/views/partition_engine_slow.spef \
+	    CLOCK_SPEF_FAST=$(ECO_A1_DIR)/views/partition_engine_fast.spef \
+	    $(call run_layout,scripts/clock_report.tcl,$(ECO_A1_DIR)/final/clock_route.log)
+	@grep -E '^(PASS|FAIL)' $(ECO_A1_DIR)/final/clock_route.log
+
 # The report must fail a spare that is not in use, since no timed path passes
 # a tied spare.
 a1-paths-fault: $(A1_VIEWS) scripts/metal_paths.tcl
@@ -180,4 +194,5 @@ a1-paths-fault: $(A1_VIEWS) scripts/metal_paths.tcl
 	@grep '^FAIL' $(A1_DIR)/final/paths_fault.rpt
 	@echo "the path report failed the unused spare as expected"
 
-a1-all: a1-views a1-gds a1-layers a1-layers-fault a1-spares a1-paths a1-paths-fault eco-a1-views eco-a1-gds eco-a1-layers eco-a1-spares eco-a1-paths
+a1-all: a1-views a1-gds a1-layers a1-layers-fault a1-spares a1-paths a1-paths-fault a1-clock-report eco-a1-views eco-a1-gds eco-a1-layers eco-a1-spares eco-a1-paths \
+        eco-a1-clock-report
