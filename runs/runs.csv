@@ -31,3 +31,6 @@ metal_a1 3 whole nets all layers,2026-12-24,e4255eb's stage before its fixes,A1 
 metal_a1 4 kept,2026-12-24,e4255eb,A1 route,,,,,0,0,,"13 nets differ on Metal1 to Metal3, Via1, Via2; no cell changed; changed paths setup >= 3.330 ns, hold >= 0.260 ns"
 metal_a1 5 Metal1-Metal2,2026-12-24,e4255eb's stage with Metal1-Metal2,A1 route,,,,,0,0,,"474 nets differ up to Metal5; antenna cells added and fillers replaced"
 release_1_2 base A0,2026-12-24,5d2ec02 (layout of fdab411's flow),sign-off,0.699,3.93,0.00,0.045,0,0,1155922,"partition_engine: SIGNOFF OPEN, 30 passed, open: mutants (25 of 30); 48.96 mW, clock 11.04 mW; IR 0.079%"
+release_1_2 eco A0,2026-12-24,016d13f (layout of fdab411's flow),sign-off,0.699,3.93,0.00,0.045,0,0,1155922,"partition_engine_eco: SIGNOFF OPEN, 31 passed, open: mutants; 31 of 54,211 cells moved, no spare; 48.96 mW"
+release_1_2 base A1,2026-12-24,926b50c (A1 stage of e4255eb),sign-off,0.699,3.93,0.00,0.045,0,0,1155922,"partition_engine_a1: SIGNOFF OPEN, 30 passed, open: mutants; frozen 15 of 15, 0 cells changed, 13 nets rerouted, Metal1 to Metal3 and Via1, Via2"
+release_1_2 eco A1,2026-12-24,926b50c (A1 stage of e4255eb),sign-off,0.699,3.93,0.00,0.045,0,0,1155922,"partition_engine_eco_a1: SIGNOFF OPEN, 30 passed, open: mutants; frozen 15 of 15, 0 cells changed, 13 nets rerouted"

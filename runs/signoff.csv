@@ -13,6 +13,21 @@ partition_engine,setup_slack_ns,0.698589
 partition_engine,synth_cells,40248
 partition_engine,timed_endpoints,49911
 partition_engine,wire_length_um,3.81929e+06
+partition_engine_a1,bench_cycles_per_ctu,292
+partition_engine_a1,cell_area_um2,1.15592e+06
+partition_engine_a1,core_area_um2,3.66611e+06
+partition_engine_a1,die_area_um2,3.75062e+06
+partition_engine_a1,excepted_endpoints,692
+partition_engine_a1,exceptions,18
+partition_engine_a1,hold_slack_ns,0.044712
+partition_engine_a1,max_delays_ns,58.333
+partition_engine_a1,metal_only_cells,0
+partition_engine_a1,period_ns,8.333
+partition_engine_a1,power_mw,48.9618
+partition_engine_a1,setup_slack_ns,0.698589
+partition_engine_a1,synth_cells,40144
+partition_engine_a1,timed_endpoints,49911
+partition_engine_a1,wire_length_um,3.81985e+06
 partition_engine_eco,bench_cycles_per_ctu,292
 partition_engine_eco,cell_area_um2,1.15592e+06
 partition_engine_eco,core_area_um2,3.66611e+06
@@ -28,3 +43,18 @@ partition_engine_eco,setup_slack_ns,0.698589
 partition_engine_eco,synth_cells,40248
 partition_engine_eco,timed_endpoints,49911
 partition_engine_eco,wire_length_um,3.81489e+06
+partition_engine_eco_a1,bench_cycles_per_ctu,292
+partition_engine_eco_a1,cell_area_um2,1.15592e+06
+partition_engine_eco_a1,core_area_um2,3.66611e+06
+partition_engine_eco_a1,die_area_um2,3.75062e+06
+partition_engine_eco_a1,excepted_endpoints,692
+partition_engine_eco_a1,exceptions,18
+partition_engine_eco_a1,hold_slack_ns,0.044712
+partition_engine_eco_a1,max_delays_ns,58.333
+partition_engine_eco_a1,metal_only_cells,0
+partition_engine_eco_a1,period_ns,8.333
+partition_engine_eco_a1,power_mw,48.9609
+partition_engine_eco_a1,setup_slack_ns,0.698589
+partition_engine_eco_a1,synth_cells,40144
+partition_engine_eco_a1,timed_endpoints,49911
+partition_engine_eco_a1,wire_length_um,3.81545e+06
