@@ -258,12 +258,27 @@ final-checks-fault: scan-sim-final-fault xcheck-final-fault check-floorplan-fina
 early: $(PLACE_DB)
 	signoff run signoff/partition_engine.toml --early $(PLACE_DEF)
 
+# Every layout is built first, each revision by a make of its own since it
+# starts from the routed database of the one before. The four sign-off runs
+# then go side by side under -j.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: layouts base-signoff
+
+signoff:
+	$(MAKE) --no-print-directory layouts
+	$(MAKE) --no-print-directory base-signoff eco-signoff a1-signoff eco-a1-signoff
+
+layouts:
+	$(MAKE) --no-print-directory final gds
+	$(MAKE) --no-print-directory eco-views eco-gds a1-synth
+	$(MAKE) --no-print-directory a1-views a1-gds eco-a1-views eco-a1-gds
+
 # Sign-off of the routed base reads the synthesized netlist, the final DEF and
 # the merged GDS, as its configuration names them.
-signoff: $(NETLIST) $(FINAL_DEF) $(GDS) $(VIEWS) $(MODELS) $(TIMING) final-checks final-checks-fault \
-         mutant-proofs mutant-proofs-fault
-	signoff run signoff/partition_engine.toml -D handoff=$(HANDOFF_DIR)
-	$(MAKE) --no-print-directory eco-signoff
+base-signoff: $(NETLIST) $(FINAL_DEF) $(GDS) $(VIEWS) $(MODELS) $(TIMING) final-checks final-checks-fault \
+              mutant-proofs mutant-proofs-fault
+	signoff run signoff/partition_engine.toml -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
 
 include tools/checks.mk
 
@@ -437,10 +452,10 @@ eco-final-checks-fault: eco-scan-sim-fault eco-xcheck-fault eco-check-floorplan-
 # routed DEF, and the ECO's final DEF and GDS.
 eco-signoff: $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_VIEWS) $(ECO_MODELS) $(ECO_TIMING) eco-check eco-check-fault eco-equiv \
              eco-final-checks eco-final-checks-fault
-	signoff run signoff/partition_engine_eco.toml -D base=$(ECO_BASE_DIR) -D eco=$(ECO_DIR) -D handoff=$(HANDOFF_DIR)
+	signoff run signoff/partition_engine_eco.toml -D base=$(ECO_BASE_DIR) -D eco=$(ECO_DIR) -D handoff=$(HANDOFF_DIR) \
+	    -j $(SIGNOFF_JOBS)
 
 include tools/eco.mk
-include handoff.mk
 
 # ---- Documents --------------------------------------------------------------
 
@@ -578,6 +593,7 @@ spares-fault: $(FINAL_DB) $(SPARE_CHECK_INPUTS) tests/cases/spare_damage.tcl
 	@echo "the spare check failed the damaged layout as expected"
 
 include metal.mk
+include handoff.mk
 
 # ---- Spare picture ----------------------------------------------------------
 

@@ -1,11 +1,13 @@
 #------------------------------------------------------------------------------
 # handoff.mk
-# Hand-off views of the base and ECO revisions
+# Hand-off views of both revisions and of their A1
 #------------------------------------------------------------------------------
 
 HANDOFF_DIR      ?= build/handoff
 HANDOFF_BASE     := $(HANDOFF_DIR)/base
 HANDOFF_ECO      := $(HANDOFF_DIR)/eco
+HANDOFF_A1       := $(HANDOFF_DIR)/a1
+HANDOFF_ECO_A1   := $(HANDOFF_DIR)/eco_a1
 HANDOFF_LOGS     := $(HANDOFF_DIR)/logs
 HANDOFF_REPORTS  := $(HANDOFF_DIR)/reports
 
@@ -18,26 +20,40 @@ HANDOFF_COMPARE  := $(HANDOFF_REPORTS)/compare.rpt
 # Sources of each revision, by the revision's folder name
 source_base      := the routed base
 source_eco       := the ECO revision
+source_a1        := A1 of the routed base
+source_eco_a1    := A1 of the ECO revision
 sdc_dir_base     := constraints
 sdc_dir_eco      := eco
+sdc_dir_a1       := constraints
+sdc_dir_eco_a1   := eco
 route_db_base    := $(ROUTE_DB)
 route_db_eco     := $(ECO_DB)
+route_db_a1      := $(A1_DB)
+route_db_eco_a1  := $(ECO_A1_DB)
 final_def_base   := $(FINAL_DEF)
 final_def_eco    := $(ECO_FINAL_DEF)
+final_def_a1     := $(A1_FINAL_DEF)
+final_def_eco_a1 := $(ECO_A1_FINAL_DEF)
 
-.PHONY: handoff handoff-base handoff-eco handoff-views handoff-compare handoff-pins handoff-models-fault
+.PHONY: handoff handoff-base handoff-eco handoff-a1 handoff-eco-a1 handoff-views handoff-compare handoff-pins handoff-models-fault
 
-# The ECO starts from the routed base, so its views are made by a second make
-# once the base's are done, also under -j.
+# The ECO starts from the routed base, and each A1 from its routed A0, so the
+# later views are made by further makes once the earlier are done, also
+# under -j.
 handoff: handoff-base
 	@$(MAKE) --no-print-directory handoff-eco
+	@$(MAKE) --no-print-directory handoff-a1 handoff-eco-a1
 
 handoff-base: $(addprefix $(HANDOFF_BASE)/,$(HANDOFF_VIEWS)) $(HANDOFF_REPORTS)/base_models.rpt
 handoff-eco: $(addprefix $(HANDOFF_ECO)/,$(HANDOFF_VIEWS)) $(HANDOFF_REPORTS)/eco_models.rpt
+handoff-a1: $(addprefix $(HANDOFF_A1)/,$(HANDOFF_VIEWS)) $(HANDOFF_REPORTS)/a1_models.rpt
+handoff-eco-a1: $(addprefix $(HANDOFF_ECO_A1)/,$(HANDOFF_VIEWS)) $(HANDOFF_REPORTS)/eco_a1_models.rpt
 
 # Sign-off compares the committed views with the ones built here.
-signoff: handoff-base
+base-signoff: handoff-base
 eco-signoff: handoff-eco
+a1-signoff: handoff-a1
+eco-a1-signoff: handoff-eco-a1
 
 # ---- First lines ------------------------------------------------------------
 
@@ -113,6 +129,58 @@ $(HANDOFF_ECO)/partition_engine_%.sdc: $(ECO_VIEWS) $(CONSTRAINTS) $(ECO_SDC) ec
 	    $(call eco_view,flow/mode_sdc.tcl,$(HANDOFF_LOGS)/eco_sdc_$*.log)
 	$(call with_first_line,$(call sdc_line,$(source_eco),eco/$*.sdc),$(HANDOFF_LOGS)/eco_$*.sdc,$(SDC_HEAD))
 
+# ---- A1 of the base revision --------------------------------------------------
+
+$(HANDOFF_A1)/partition_engine.gds: $(A1_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_A1)/partition_engine.v: $(A1_VIEWS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_A1)/partition_engine_%.spef: $(A1_VIEWS)
+	@mkdir -p $(@D)
+	cp $(A1_DIR)/views/partition_engine_$*.spef $@
+
+$(HANDOFF_A1)/partition_engine.lef: $(A1_VIEWS)
+	$(call with_first_line,$(call lef_line,$(source_a1)),$(A1_DIR)/views/partition_engine.lef,$(LEF_HEAD))
+
+$(HANDOFF_A1)/partition_engine_%.lib: $(A1_DIR)/views/partition_engine_%.lib
+	$(call with_first_line,$(call lib_line,$(source_a1),$*),$<,$(LIB_HEAD))
+
+$(HANDOFF_A1)/partition_engine_%.sdc: $(A1_VIEWS) $(CONSTRAINTS) flow/mode_sdc.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	SDC_MODE=$* SDC_FILE=$(HANDOFF_LOGS)/a1_$*.sdc BUILD_DIR=$(A1_DIR) \
+	    $(call run_layout,flow/mode_sdc.tcl,$(HANDOFF_LOGS)/a1_sdc_$*.log)
+	$(call with_first_line,$(call sdc_line,$(source_a1),constraints/$*.sdc),$(HANDOFF_LOGS)/a1_$*.sdc,$(SDC_HEAD))
+
+# ---- A1 of the ECO revision ---------------------------------------------------
+
+$(HANDOFF_ECO_A1)/partition_engine.gds: $(ECO_A1_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_ECO_A1)/partition_engine.v: $(ECO_A1_VIEWS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_ECO_A1)/partition_engine_%.spef: $(ECO_A1_VIEWS)
+	@mkdir -p $(@D)
+	cp $(ECO_A1_DIR)/views/partition_engine_$*.spef $@
+
+$(HANDOFF_ECO_A1)/partition_engine.lef: $(ECO_A1_VIEWS)
+	$(call with_first_line,$(call lef_line,$(source_eco_a1)),$(ECO_A1_DIR)/views/partition_engine.lef,$(LEF_HEAD))
+
+$(HANDOFF_ECO_A1)/partition_engine_%.lib: $(ECO_A1_DIR)/views/partition_engine_%.lib
+	$(call with_first_line,$(call lib_line,$(source_eco_a1),$*),$<,$(LIB_HEAD))
+
+$(HANDOFF_ECO_A1)/partition_engine_%.sdc: $(ECO_A1_VIEWS) $(CONSTRAINTS) $(ECO_SDC) eco/views.tcl flow/mode_sdc.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	SDC_MODE=$* SDC_FILE=$(HANDOFF_LOGS)/eco_a1_$*.sdc \
+	    $(call eco_a1_view,flow/mode_sdc.tcl,$(HANDOFF_LOGS)/eco_a1_sdc_$*.log)
+	$(call with_first_line,$(call sdc_line,$(source_eco_a1),eco/$*.sdc),$(HANDOFF_LOGS)/eco_a1_$*.sdc,$(SDC_HEAD))
+
 # ---- Model check ------------------------------------------------------------
 
 # Clock-to-output must fall from the slow to the fast model, which it failed
@@ -137,9 +205,11 @@ handoff-models-fault: $(foreach corner,slow typical,$(HANDOFF_BASE)/partition_en
 # ---- Committed copies -------------------------------------------------------
 
 handoff-views: handoff
-	@mkdir -p views/base views/eco
+	@mkdir -p views/base views/eco views/a1 views/eco_a1
 	cp $(addprefix $(HANDOFF_BASE)/,$(HANDOFF_KEPT)) views/base/
 	cp $(addprefix $(HANDOFF_ECO)/,$(HANDOFF_KEPT)) views/eco/
+	cp $(addprefix $(HANDOFF_A1)/,$(HANDOFF_KEPT)) views/a1/
+	cp $(addprefix $(HANDOFF_ECO_A1)/,$(HANDOFF_KEPT)) views/eco_a1/
 
 # ---- Model against the block ------------------------------------------------
 
@@ -155,12 +225,14 @@ $(HANDOFF_LOGS)/%_block.tsv: $(HANDOFF_DIR)/%/partition_engine_slow.spef $(CONST
 	COMPARE_SIDE=block COMPARE_DB=$(route_db_$*) COMPARE_SPEF=$< COMPARE_SDC=$(sdc_dir_$*)/func.sdc COMPARE_OUT=$@ \
 	    $(call run_layout,scripts/model_compare.tcl,$(HANDOFF_LOGS)/$*_block.log)
 
-$(HANDOFF_COMPARE): $(foreach revision,base eco,$(HANDOFF_LOGS)/$(revision)_model.tsv $(HANDOFF_LOGS)/$(revision)_block.tsv) \
-                    scripts/compare_arcs.py
+HANDOFF_REVISIONS := base eco a1 eco_a1
+
+$(HANDOFF_COMPARE): $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_LOGS)/$(revision)_model.tsv \
+                    $(HANDOFF_LOGS)/$(revision)_block.tsv) scripts/compare_arcs.py
 	@mkdir -p $(@D)
 	python3 scripts/compare_arcs.py --out $@ \
-	    base $(HANDOFF_LOGS)/base_model.tsv $(HANDOFF_LOGS)/base_block.tsv \
-	    eco $(HANDOFF_LOGS)/eco_model.tsv $(HANDOFF_LOGS)/eco_block.tsv
+	    $(foreach revision,$(HANDOFF_REVISIONS),$(revision) $(HANDOFF_LOGS)/$(revision)_model.tsv \
+	    $(HANDOFF_LOGS)/$(revision)_block.tsv)
 
 handoff-compare: handoff
 	@$(MAKE) --no-print-directory $(HANDOFF_COMPARE)
@@ -174,4 +246,4 @@ $(HANDOFF_REPORTS)/%_pins.rpt: $(HANDOFF_DIR)/%/partition_engine.lef scripts/pin
 	@cat $@
 
 handoff-pins: handoff
-	@$(MAKE) --no-print-directory $(HANDOFF_REPORTS)/base_pins.rpt $(HANDOFF_REPORTS)/eco_pins.rpt
+	@$(MAKE) --no-print-directory $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_REPORTS)/$(revision)_pins.rpt)

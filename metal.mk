@@ -19,7 +19,8 @@ METAL_GDS_IN     := flow/settings/common.tcl flow/stream.tcl flow/merge_gds.py
 
 .PHONY: a1 a1-views a1-gds a1-synth a1-layers a1-layers-fault a1-spares a1-paths a1-paths-fault \
         a1-clock-report eco-a1-clock-report \
-        eco-a1 eco-a1-views eco-a1-gds eco-a1-layers eco-a1-spares eco-a1-paths a1-all
+        eco-a1 eco-a1-views eco-a1-gds eco-a1-layers eco-a1-spares eco-a1-paths a1-all \
+        a1-signoff eco-a1-signoff
 
 # $(call metal_stage,OUT_DIR,BASE_DB,SDC)
 metal_stage = METAL_DIR=$(1) METAL_BASE_DB=$(2) METAL_SDC=$(3) \
@@ -196,3 +197,18 @@ a1-paths-fault: $(A1_VIEWS) scripts/metal_paths.tcl
 
 a1-all: a1-views a1-gds a1-layers a1-layers-fault a1-spares a1-paths a1-paths-fault a1-clock-report eco-a1-views eco-a1-gds eco-a1-layers eco-a1-spares eco-a1-paths \
         eco-a1-clock-report
+
+# ---- Sign-off ---------------------------------------------------------------
+
+# Each A1 is signed off against the resynthesised A1 RTL and its own A0.
+a1-signoff: $(A1_FINAL_DEF) $(A1_GDS) $(A1_MODELS) $(A1_TIMING) a1-layers a1-layers-fault a1-spares \
+            a1-paths a1-paths-fault a1-clock-report
+	@test -f $(A1_NETLIST) || { echo "no $(A1_NETLIST): make a1-synth first"; exit 1; }
+	signoff run signoff/partition_engine_a1.toml -D base=$(BUILD_DIR) -D a1=$(A1_DIR) -D a1rtl=$(A1_BUILD_DIR) \
+	    -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
+
+eco-a1-signoff: $(ECO_A1_FINAL_DEF) $(ECO_A1_GDS) $(ECO_A1_MODELS) $(ECO_A1_TIMING) eco-a1-layers eco-a1-spares \
+                eco-a1-paths eco-a1-clock-report
+	@test -f $(A1_NETLIST) || { echo "no $(A1_NETLIST): make a1-synth first"; exit 1; }
+	signoff run signoff/partition_engine_eco_a1.toml -D eco=$(ECO_DIR) -D a1=$(ECO_A1_DIR) -D a1rtl=$(A1_BUILD_DIR) \
+	    -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)

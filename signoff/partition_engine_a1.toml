@@ -10,12 +10,13 @@ design  = "design_a1.json"
 # let the mutation proof of survivor 25 finish (326 s against 20 s)
 patience = 17
 
-# The A0 base, A1's folder and the resynthesised A1 RTL, which a development
-# run can move
+# The A0 base, A1's folder, the resynthesised A1 RTL and the hand-off
+# folder, which a development run can move
 [vars]
-base = "build/partition_engine"
-a1   = "build/partition_engine/a1"
-a1rtl = "build/partition_engine_a1"
+base    = "build/partition_engine"
+a1      = "build/partition_engine/a1"
+a1rtl   = "build/partition_engine_a1"
+handoff = "build/handoff"
 
 # ---- Layout of A1 of the base revision --------------------------------------
 
@@ -146,6 +147,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ---- Committed views --------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/a1/partition_engine.lef"
+built     = "$handoff/a1/partition_engine.lef"
+
+[[rebuilt]]
+committed = "views/a1/partition_engine_slow.lib"
+built     = "$handoff/a1/partition_engine_slow.lib"
+
+[[rebuilt]]
+committed = "views/a1/partition_engine_typical.lib"
+built     = "$handoff/a1/partition_engine_typical.lib"
+
+[[rebuilt]]
+committed = "views/a1/partition_engine_fast.lib"
+built     = "$handoff/a1/partition_engine_fast.lib"
 
 # ---- Faults -----------------------------------------------------------------
 
