@@ -212,3 +212,18 @@ eco-a1-signoff: $(ECO_A1_FINAL_DEF) $(ECO_A1_GDS) $(ECO_A1_MODELS) $(ECO_A1_TIMI
 	@test -f $(A1_NETLIST) || { echo "no $(A1_NETLIST): make a1-synth first"; exit 1; }
 	signoff run signoff/partition_engine_eco_a1.toml -D eco=$(ECO_DIR) -D a1=$(ECO_A1_DIR) -D a1rtl=$(A1_BUILD_DIR) \
 	    -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
+
+# ---- Pictures ---------------------------------------------------------------
+
+.PHONY: doc-a1-pictures
+
+# Changed nets and spares in use of each A1 against its A0, copied to doc/
+doc-a1-pictures: $(FINAL_DEF) $(A1_FINAL_DEF) $(ECO_FINAL_DEF) $(ECO_A1_FINAL_DEF) scripts/a1_picture.py \
+                 scripts/spare_picture.py scripts/metal_layers.py
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set"; exit 1; }
+	@mkdir -p $(DOC_BUILD)
+	$(PYTHON_EXE) scripts/a1_picture.py $(FINAL_DEF) $(A1_FINAL_DEF) $(DOC_BUILD)/a1_base.png \
+	    --used $$(cat $(A1_DIR)/route/spares_used.txt) --title "partition_engine, A1 of the base revision"
+	$(PYTHON_EXE) scripts/a1_picture.py $(ECO_FINAL_DEF) $(ECO_A1_FINAL_DEF) $(DOC_BUILD)/a1_eco.png \
+	    --used $$(cat $(ECO_A1_DIR)/route/spares_used.txt) --title "partition_engine, A1 of the ECO revision"
+	cp $(DOC_BUILD)/a1_base.png $(DOC_BUILD)/a1_eco.png doc/
