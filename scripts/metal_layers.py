@@ -45,8 +45,13 @@ def shapes(text):
         layer = tokens[0]
         rest = " ".join(tokens[1:])
         rest = re.split(r"\+ ", rest)[0]
-        points = re.findall(r"\( ([^)]*) \)", rest)
-        vias = re.findall(r"\)\s+([A-Za-z]\w*)", rest)
+
+        # A rectangle's offsets follow its point in brackets of their own, and
+        # are no point of the path.
+        rect = re.search(r"RECT \( ([^)]*) \)", rest)
+        path = re.sub(r"RECT \( [^)]* \)", " ", rest)
+        points = re.findall(r"\( ([^)]*) \)", path)
+        vias = re.findall(r"\)\s+([A-Za-z]\w*)", path)
         # Each segment, and each via with its point, is one shape.
         coordinates = []
         last = None
@@ -60,7 +65,6 @@ def shapes(text):
             found.add((layer, "wire %s %s %s %s" % (a + b)))
         if len(coordinates) == 1 and not vias:
             found.add((layer, "point %s %s" % coordinates[0]))
-        rect = re.search(r"RECT \( ([^)]*) \)", rest)
         if rect:
             found.add((layer, "rect %s @ %s %s" % ((rect.group(1),) + coordinates[0])))
         for via in vias:
