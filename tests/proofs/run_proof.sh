@@ -5,7 +5,8 @@
 #------------------------------------------------------------------------------
 # run_proof.sh NAME PATCH WORK EXPECT, where EXPECT is "proved" when the
 # mutant must show nothing at the unit's compared nets, or "differs" when
-# the prover must find a trace that shows it.
+# the prover must find a trace that shows it. PATCH "none" leaves the gate
+# copy as the RTL, for a property of the design itself.
 set -euo pipefail
 
 name=$1
@@ -18,8 +19,13 @@ rm -rf "$work"
 mkdir -p "$work/gold" "$work/gate"
 cp -r rtl "$work/gold/"
 cp -r rtl "$work/gate/"
-patch -s -p1 -d "$work/gate" < "$patch"
-cp -r tests/proofs/models tests/proofs/miter.tcl "tests/proofs/$name.sby" "$work/"
+if [ "$patch" != none ]; then
+    patch -s -p1 -d "$work/gate" < "$patch"
+fi
+cp -r tests/proofs/models tests/proofs/*.tcl "tests/proofs/$name.sby" "$work/"
+for property in $(sed -n 's/^set unit_property *//p' "tests/proofs/$name.sby"); do
+    cp "tests/proofs/$property" "$work/"
+done
 
 start=$(date +%s)
 status=0
@@ -29,8 +35,8 @@ seconds=$(( $(date +%s) - start ))
 # sby exits 0 on PASS and 2 on FAIL; anything else, a time-out included,
 # leaves the proof undecided.
 case "$expect:$status" in
-    proved:0)  echo "PASS $name: proved equal at the compared nets in $seconds s" ;;
-    differs:2) echo "PASS $name: the prover found a difference, as it must, in $seconds s" ;;
+    proved:0)  echo "PASS $name: proved in $seconds s" ;;
+    differs:2) echo "PASS $name: the prover found a violation, as it must, in $seconds s" ;;
     *)         tail -n 5 "$work/sby.log"
                echo "FAIL $name: exit $status after $seconds s, expected $expect"
                exit 1 ;;
