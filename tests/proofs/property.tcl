@@ -10,6 +10,7 @@
 #   unit_expose   internal nets made outputs, as net port pairs
 #   unit_cut      nets replaced by inputs, shared by a pair
 #   unit_uses     nets whose combinational fan-out is checked
+#   unit_stops    nets where that fan-out is not followed further
 #   unit_readers  the only registers that fan-out may reach, by output net
 #   unit_property property file, whose top module is proof_top
 #   unit_reset    proof_top inputs and the values held in the first step
@@ -18,6 +19,12 @@ source unit.tcl
 
 proc net_exact {name} {
     return "w:[string map {[ {[[]} ] ?} $name]"
+}
+
+# Every bit of a net after splitnets
+proc net_bits {name} {
+    set exact [net_exact $name]
+    return [list $exact "$exact\[\[\]*"]
 }
 
 proc selection_size {selection} {
@@ -50,33 +57,50 @@ proc read_copy {copy} {
 # ---- Readers of the used nets -------------------------------------------------
 
 # Only the listed registers may sit at the end of the combinational fan-out
-# of the used nets, and no output of the unit may.
+# of the used nets, and no output of the unit may. The fan-out is grown one
+# step at a time through every alias of a net, and never past a stop.
 if {[llength $unit_uses] > 0} {
-    read_copy gold
-    yosys select -set cone {*}[lmap name $unit_uses {net_exact $name}]
+    read_copy [lindex $unit_copies 0]
+    yosys techmap
+    yosys opt_clean
+    yosys splitnets -ports
+    set stops {}
+    foreach name $unit_stops {
+        lappend stops {*}[net_bits $name]
+    }
+    yosys select -set stops w:__none__ {*}$stops
+    yosys select -set stops @stops %a
+    set uses {}
+    foreach name $unit_uses {
+        lappend uses {*}[net_bits $name]
+    }
+    yosys select -set cone {*}$uses
     yosys select -assert-min [llength $unit_uses] @cone
     set size 0
     while {1} {
-        yosys select -set cone @cone %a %coe*
+        yosys select -set cone @cone %a %coe1 @stops %d
         set grown [selection_size @cone]
         if {$grown == $size} {
             break
         }
         set size $grown
     }
-    yosys select -set ends @cone %co1 @cone %d
+    yosys log "fan-out of the used nets: $size objects"
+    yosys tee -q -o fanout.txt select -list @cone
+    yosys select -set ends @cone %co1 @cone %d @stops %d
     yosys tee -q -o readers.txt select -list @ends
     yosys select -assert-none @cone o:* %i
 
     set allowed {}
     foreach name $unit_readers {
-        yosys select -assert-min 1 [net_exact $name]
-        lappend allowed [net_exact $name] %ci1
+        yosys select -assert-min 1 {*}[net_bits $name]
+        lappend allowed {*}[net_bits $name]
     }
     yosys select -set allowed {*}$allowed
+    yosys select -set allowed @allowed %a %ci1
     yosys select -assert-none @ends @allowed %d
     foreach name $unit_readers {
-        yosys select -assert-min 1 @ends [net_exact $name] %ci1 %i
+        yosys select -assert-min 1 @ends {*}[net_bits $name] %a %ci1 %i
     }
     yosys design -reset
 }
