@@ -493,16 +493,25 @@ PROOF_DIR := $(BUILD_DIR)/proofs
 
 .PHONY: mutant-proofs mutant-proofs-fault
 
-# Survivors of the mutation check that an own unit proof settles as equal
+# Survivors of the mutation check that an own unit proof settles as equal,
+# with the use of each changed net proved on its enclosing unit
 mutant-proofs:
 	@mkdir -p $(PROOF_DIR)
 	tests/proofs/run_proof.sh m12_previous_x_reset tests/mutants/m12_previous_x_reset.patch $(PROOF_DIR) proved
 	tests/proofs/run_proof.sh m25_read_busy tests/mutants/m25_read_busy.patch $(PROOF_DIR) proved
+	tests/proofs/run_proof.sh m03_collocated_word4 tests/mutants/m03_collocated_word4.patch $(PROOF_DIR) proved
+	tests/proofs/run_proof.sh m03_collocated_use none $(PROOF_DIR) proved
+	tests/proofs/run_proof.sh m19_cost_a_hold tests/mutants/m19_cost_a_hold_bit10.patch $(PROOF_DIR) proved
+	tests/proofs/run_proof.sh m19_cost_a_use none $(PROOF_DIR) proved
 
 # The same harness must find the difference of a mutant that shows
 mutant-proofs-fault:
 	@mkdir -p $(PROOF_DIR)
 	tests/proofs/run_proof.sh fault_previous_x tests/mutants/fault_previous_x.patch $(PROOF_DIR) differs
+	tests/proofs/run_proof.sh fault_collocated_word4 tests/mutants/fault_collocated_word4.patch $(PROOF_DIR) differs
+	tests/proofs/run_proof.sh fault_group_found tests/mutants/fault_group_found.patch $(PROOF_DIR) differs
+	tests/proofs/run_proof.sh fault_cost_a_bit10 tests/probes/fault_cost_a_bit10.patch $(PROOF_DIR) differs
+	tests/proofs/run_proof.sh fault_cost_a_late tests/mutants/fault_cost_a_late.patch $(PROOF_DIR) differs
 
 
 # ---- Clock plan and hold cells ------------------------------------------------

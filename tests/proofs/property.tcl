@@ -6,7 +6,7 @@
 #   unit_top      module that is checked
 #   unit_params   parameter overrides of unit_top, as name value pairs
 #   unit_files    RTL files under rtl/
-#   unit_copies   gold, or gold and gate for a pair
+#   unit_copies   gold and gate for a pair, or the one copy checked
 #   unit_expose   internal nets made outputs, as net port pairs
 #   unit_cut      nets replaced by inputs, shared by a pair
 #   unit_uses     nets whose combinational fan-out is checked
