@@ -121,3 +121,31 @@ R4-3   Counts disagreed: cells 40,248 and        low       One figure each, sayi
        and 1,843                                           sign-off counts it; hold cells by the
                                                            rule of ``scripts/hold_cells.tcl``
 =====  ========================================  ========  ==========================================  ==========================================
+
+6 Fifth reading
+===============
+
+The findings of the reading of release 1.1 are listed below.
+
+=====  ========================================  ========  ==========================================  ==========================================
+Item   Finding                                   Severity  Fix                                         Cover
+=====  ========================================  ========  ==========================================  ==========================================
+R5-1   Survivors 3 (collocated word 4 enable)    medium    Unit proofs of each survivor against the    ``make mutant-proofs`` and
+       and 19 (merge-cost port A hold bit 10)              RTL, with the use each relies on proved     ``mutant-proofs-fault``; testbench
+       rested on a reading of the RTL                      as an assertion on the reading unit or      notes, section 10.1; ``signoff/pending``
+                                                           the top: 3 is unobservable for every
+                                                           input sequence, 19 with ``scan_en`` at 0.
+                                                           With ``scan_en`` toggling, 19 is listed
+                                                           as open; no sequence showed either
+                                                           survivor at a port, so no test was added
+R5-2   No worst paths were given for 1.1         low       The three worst setup paths per clock at    Run record of release 1.2, section 4;
+                                                           slow and hold paths at fast, with what      ``scripts/worst_paths.py``
+                                                           limits each and what would move them,
+                                                           from the release build's sign-off reports
+                                                           of all four configurations
+R5-3   The release runs' DRC ran 590 rules and   low       The 272 rules that differ are the kit's     Run record of release 1.2, section 5
+       the ordinary runs 862                               extra set, which the sign-off command
+                                                           leaves out of a release of over 10,000
+                                                           cells; many apply here, and the ordinary
+                                                           runs of the same GDS ran them clean
+=====  ========================================  ========  ==========================================  ==========================================

@@ -5,233 +5,308 @@ release_1_2.rst -- run record, release 1.2 of both revisions, A0 and A1
 1 Build
 =======
 
-Release 1.2 was built in the working tree on 2026-12-24 with ``THREADS=8``:
-the flow of commit fdab411 from the placement stage on (synthesis and
-floorplan unchanged), the ECO on its routed base, and A1 of each revision by
-``metal/a1.tcl`` (commit e4255eb), with ``make a1-synth`` for the A1 RTL.
-A clean clone at commit 016d13f, with an empty build folder and
-``THREADS=4`` (the CI run of README section 3), rebuilt the final DEFs of
-the A0 base, the ECO revision and the A1 base byte for byte (SHA-256 equal
-to the working build's). The ECO revision's A1 is not part of CI.
-
-The four ordinary runs were made one at a time with ``--record``:
+Release 1.2 is commit 0c6edb3. A clean clone of that commit, with an empty
+build folder, was built and signed off on 2026-12-24 by the commands below:
 
 .. code-block:: sh
 
-   signoff run signoff/partition_engine.toml --record -D handoff=build/handoff -j 8
-   signoff run signoff/partition_engine_eco.toml --record -D handoff=build/handoff -j 8
-   signoff run signoff/partition_engine_a1.toml --record -j 8
-   signoff run signoff/partition_engine_eco_a1.toml --record -j 8
+   make -j2 signoff THREADS=8 SIGNOFF_JOBS=4
+   make handoff handoff-compare handoff-pins THREADS=8
+   signoff run signoff/NAME.toml --release --out build/signoff/release-NAME -j 4
 
-===========================  =======  =======  ======================================
-Run                          Commit   Time     Verdict
-===========================  =======  =======  ======================================
-``partition_engine``         5d2ec02  2,615 s  SIGNOFF OPEN, 30 passed; open: mutants
-``partition_engine_eco``     016d13f  2,930 s  SIGNOFF OPEN, 31 passed; open: mutants
-``partition_engine_a1``      926b50c  3,080 s  SIGNOFF OPEN, 30 passed; open: mutants
-``partition_engine_eco_a1``  926b50c  2,930 s  SIGNOFF OPEN, 30 passed; open: mutants
-===========================  =======  =======  ======================================
+``make signoff`` built the four layouts (A0 base, ECO revision and A1 of
+each) in about five minutes, ran the project's own checks and then the four
+ordinary sign-off runs, two at a time. It took 7,067 s (10:33 to 12:31
+UTC). ``make handoff`` then found every view in place (17 s). The release
+runs followed, two at a time (base and ECO, then both A1). The clone lies
+outside the project's parent folder, so the lock check had nothing to
+compare in these runs (N/A). The lock is compared in the working tree,
+where it passes.
 
-Each commit named there differs from the next one's build inputs in
-documents, checks of the project and ``runs/signoff.csv`` only; no file of
-the flow, the RTL or the sign-off configuration of that run changed until
-the last run ended. ``record`` is not applicable in each, since the run
-wrote the figures that 1.1's rows held: the 1.2 figures are in
-``runs/signoff.csv``.
+The layouts are those of the working build from which the figures of
+``runs/signoff.csv`` were recorded. Every ordinary run compared its figures
+with that file and passed ``record`` (16 or 17 items), and all four passed
+``rebuilt`` on the committed views, both A1 configurations included
+(``views/a1``, ``views/eco_a1``).
 
-A first try to run the two A1 configurations with ``--release --record``
-stopped at once: "SIGNOFF ERROR: CI and releases compare figures with the
-record; write it in a run of your own". The release runs of 1.2 were
-therefore not made in this session (section 3).
+2 Verdicts
+==========
 
-2 Reports
-=========
+The verdicts of the eight runs are given below. The release bars allow no
+open item, so each release run fails on the mutation check alone.
 
-The lines of each run's check summary follow, cut at 78 characters, with
-the verdict line whole.
+=====================================  ==========  ==========================================
+Run                                    Time        Verdict
+=====================================  ==========  ==========================================
+``partition_engine``                   --          SIGNOFF OPEN, 30 passed; open: mutants
+``partition_engine_eco``               --          SIGNOFF OPEN, 31 passed; open: mutants
+``partition_engine_a1``                --          SIGNOFF OPEN, 31 passed; open: mutants
+``partition_engine_eco_a1``            --          SIGNOFF OPEN, 31 passed; open: mutants
+``release-partition_engine``           1,610 s     SIGNOFF FAIL, 30 passed; failed: mutants
+``release-partition_engine_eco``       1,641 s     SIGNOFF FAIL, 31 passed; failed: mutants
+``release-partition_engine_a1``        1,564 s     SIGNOFF FAIL, 31 passed; failed: mutants
+``release-partition_engine_eco_a1``    1,592 s     SIGNOFF FAIL, 31 passed; failed: mutants
+=====================================  ==========  ==========================================
 
-2.1 ``partition_engine`` (A0 base)
-----------------------------------
-
-::
-
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  rebuilt      4 of 4 items passed, 1 s
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 8 s
-   PASS  structure    7 of 7 items passed, 25 s
-   PASS  bench        15 of 15 items passed, 26 s
-   PASS  placement    3 of 3 items passed, 33 s
-   PASS  grid         7 of 7 items passed, 57 s
-   PASS  antenna      1 of 1 items passed, 58 s
-   PASS  crossings    7 of 7 items passed, 94 s
-   PASS  equiv        6 of 6 items passed, 106 s
-   PASS  parasitics   3 of 3 items passed, 124 s
-   PASS  electrical   19 of 19 items passed, 130 s
-   PASS  corners      12 of 12 items passed, 132 s
-   PASS  slack        39 of 39 items passed, 134 s
-   PASS  coverage     3 of 3 items passed, 190 s
-   PASS  macros       19 of 19 items passed, 226 s
-   PASS  gatesim      22 of 22 items passed, 228 s
-   PASS  constrained  19 of 19 items passed, 230 s
-   PASS  clocks       16 of 16 items passed, 231 s
-   PASS  sdc          21 of 21 items passed, 231 s
-   PASS  exceptions   3 of 3 items passed, 232 s
-   PASS  power        4 of 4 items passed, 351 s
-   PASS  rtl          7 of 7 items passed, 534 s
-   PASS  routing      6 of 6 items passed, 554 s
-   OPEN  mutants      1 of 2 items passed, 575 s
-   PASS  ir           2 of 2 items passed, 594 s
-   PASS  lvs          13 of 13 items passed, 713 s
-   PASS  drc          3 of 3 items passed, 2187 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        3 of 3 items passed, 0 s
-   PASS  faults       1 of 1 items passed, 419 s
-   N/A   record       14 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN partition_engine (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, record
-
-
-2.2 ``partition_engine_eco`` (A0, ECO revision)
------------------------------------------------
-
-::
-
-   PASS  lock         1 of 1 items passed, 0 s
-   PASS  rebuilt      4 of 4 items passed, 1 s
-   PASS  design       14 of 14 items passed, 3 s
-   PASS  size         2 of 2 items passed, 10 s
-   PASS  structure    7 of 7 items passed, 34 s
-   PASS  bench        15 of 15 items passed, 38 s
-   PASS  placement    3 of 3 items passed, 46 s
-   PASS  antenna      1 of 1 items passed, 74 s
-   PASS  grid         7 of 7 items passed, 113 s
-   PASS  crossings    7 of 7 items passed, 117 s
-   PASS  equiv        6 of 6 items passed, 127 s
-   PASS  parasitics   3 of 3 items passed, 147 s
-   PASS  electrical   19 of 19 items passed, 149 s
-   PASS  corners      12 of 12 items passed, 152 s
-   PASS  slack        39 of 39 items passed, 154 s
-   PASS  coverage     3 of 3 items passed, 243 s
-   PASS  constrained  19 of 19 items passed, 276 s
-   PASS  clocks       16 of 16 items passed, 276 s
-   PASS  exceptions   3 of 3 items passed, 276 s
-   PASS  sdc          21 of 21 items passed, 277 s
-   PASS  frozen       4 of 4 items passed, 282 s
-   PASS  gatesim      22 of 22 items passed, 327 s
-   PASS  power        4 of 4 items passed, 395 s
-   PASS  macros       19 of 19 items passed, 457 s
-   OPEN  mutants      1 of 2 items passed, 542 s
-   PASS  routing      6 of 6 items passed, 561 s
-   PASS  rtl          7 of 7 items passed, 639 s
-   PASS  ir           2 of 2 items passed, 664 s
-   PASS  lvs          13 of 13 items passed, 856 s
-   PASS  drc          3 of 3 items passed, 2417 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        4 of 4 items passed, 0 s
-   PASS  faults       1 of 1 items passed, 443 s
-   N/A   record       15 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN partition_engine_eco (not signed off): 31 passed; open: mutants; not applicable: levels, record
-
-
-2.3 ``partition_engine_a1`` (A1 base)
--------------------------------------
-
-::
-
-   PASS  lock         1 of 1 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 9 s
-   PASS  structure    7 of 7 items passed, 22 s
-   PASS  bench        15 of 15 items passed, 32 s
-   PASS  antenna      1 of 1 items passed, 71 s
-   PASS  placement    3 of 3 items passed, 83 s
-   PASS  grid         7 of 7 items passed, 108 s
-   PASS  crossings    7 of 7 items passed, 110 s
-   PASS  equiv        6 of 6 items passed, 134 s
-   PASS  parasitics   3 of 3 items passed, 141 s
-   PASS  electrical   19 of 19 items passed, 144 s
-   PASS  corners      12 of 12 items passed, 144 s
-   PASS  slack        39 of 39 items passed, 150 s
-   PASS  coverage     3 of 3 items passed, 252 s
-   PASS  frozen       15 of 15 items passed, 264 s
-   PASS  constrained  19 of 19 items passed, 290 s
-   PASS  exceptions   3 of 3 items passed, 290 s
-   PASS  clocks       16 of 16 items passed, 290 s
-   PASS  sdc          21 of 21 items passed, 291 s
-   PASS  macros       19 of 19 items passed, 323 s
-   PASS  gatesim      22 of 22 items passed, 349 s
-   PASS  power        4 of 4 items passed, 361 s
-   OPEN  mutants      1 of 2 items passed, 514 s
-   PASS  routing      6 of 6 items passed, 606 s
-   PASS  ir           2 of 2 items passed, 666 s
-   PASS  rtl          7 of 7 items passed, 695 s
-   PASS  lvs          13 of 13 items passed, 926 s
-   PASS  drc          3 of 3 items passed, 2586 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        4 of 4 items passed, 0 s
-   PASS  faults       1 of 1 items passed, 484 s
-   N/A   record       15 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN partition_engine_a1 (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
-
-
-2.4 ``partition_engine_eco_a1`` (A1, ECO revision)
---------------------------------------------------
-
-::
-
-   PASS  lock         1 of 1 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  design       14 of 14 items passed, 3 s
-   PASS  size         2 of 2 items passed, 8 s
-   PASS  structure    7 of 7 items passed, 33 s
-   PASS  bench        15 of 15 items passed, 40 s
-   PASS  antenna      1 of 1 items passed, 89 s
-   PASS  placement    3 of 3 items passed, 89 s
-   PASS  crossings    7 of 7 items passed, 132 s
-   PASS  grid         7 of 7 items passed, 151 s
-   PASS  equiv        6 of 6 items passed, 164 s
-   PASS  parasitics   3 of 3 items passed, 196 s
-   PASS  electrical   19 of 19 items passed, 197 s
-   PASS  corners      12 of 12 items passed, 200 s
-   PASS  slack        39 of 39 items passed, 203 s
-   PASS  coverage     3 of 3 items passed, 267 s
-   PASS  frozen       15 of 15 items passed, 291 s
-   PASS  power        4 of 4 items passed, 326 s
-   PASS  gatesim      22 of 22 items passed, 327 s
-   PASS  clocks       16 of 16 items passed, 351 s
-   PASS  constrained  19 of 19 items passed, 352 s
-   PASS  exceptions   3 of 3 items passed, 352 s
-   PASS  sdc          21 of 21 items passed, 353 s
-   PASS  macros       19 of 19 items passed, 353 s
-   OPEN  mutants      1 of 2 items passed, 618 s
-   PASS  routing      6 of 6 items passed, 666 s
-   PASS  ir           2 of 2 items passed, 677 s
-   PASS  rtl          7 of 7 items passed, 749 s
-   PASS  lvs          13 of 13 items passed, 963 s
-   PASS  drc          3 of 3 items passed, 2505 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        4 of 4 items passed, 0 s
-   PASS  faults       1 of 1 items passed, 414 s
-   N/A   record       15 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN partition_engine_eco_a1 (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
-
-
-The mutation check's line and its open row are the same in all four runs
-(A1's RTL draws the same 30 mutants and the same five survive):
+The mutation line is the same in every run:
 
 .. code-block:: text
 
    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
    control pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
 
-3 Not run
+The runs read the open rows as they stood at the release commit, which
+called survivors 3 and 19 not settled. The proofs of the testbench notes,
+section 10.1, landed after the release commit, and the rows were then
+reworded. No layout, view, constraint or sign-off configuration changed.
+
+3 Reports
 =========
 
-The release runs (``signoff run --release``) of 1.2 were not made: each
-takes as long as an ordinary run (44 to 51 minutes here), the machine's
-note asks for one whole run at a time, and the four ordinary runs took the
-session's time. The release bars allow no open item, so each would fail on
-the mutation check, as those of 1.0 and 1.1 did; that is an expectation, not
-a result. 1.2 is not signed off.
+The check lines of each release run follow, cut at 78 characters, with the
+verdict line whole.
+
+3.1 ``release-partition_engine`` (A0 base)
+------------------------------------------
+
+::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  equiv        6 of 6 items passed, 76 s
+   PASS  crossings    7 of 7 items passed, 84 s
+   PASS  antenna      1 of 1 items passed, 88 s
+   PASS  placement    3 of 3 items passed, 96 s
+   PASS  grid         7 of 7 items passed, 119 s
+   PASS  bench        15 of 15 items passed, 157 s
+   PASS  parasitics   3 of 3 items passed, 296 s
+   PASS  electrical   19 of 19 items passed, 297 s
+   PASS  corners      12 of 12 items passed, 330 s
+   PASS  slack        39 of 39 items passed, 330 s
+   PASS  coverage     3 of 3 items passed, 420 s
+   PASS  constrained  19 of 19 items passed, 497 s
+   PASS  clocks       16 of 16 items passed, 498 s
+   PASS  exceptions   3 of 3 items passed, 498 s
+   PASS  sdc          21 of 21 items passed, 498 s
+   PASS  power        4 of 4 items passed, 527 s
+   PASS  lvs          13 of 13 items passed, 710 s
+   PASS  macros       19 of 19 items passed, 754 s
+   PASS  rtl          7 of 7 items passed, 839 s
+   PASS  routing      6 of 6 items passed, 882 s
+   PASS  gatesim      22 of 22 items passed, 910 s
+   PASS  drc          3 of 3 items passed, 932 s
+   PASS  ir           2 of 2 items passed, 964 s
+   FAIL  mutants      1 of 2 items passed, 1126 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 473 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL partition_engine (not signed off): 30 passed; failed: mutants; not applicable: lock, frozen, levels
+
+
+3.2 ``release-partition_engine_eco`` (A0, ECO revision)
+-------------------------------------------------------
+
+::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 25 s
+   PASS  placement    3 of 3 items passed, 72 s
+   PASS  crossings    7 of 7 items passed, 86 s
+   PASS  grid         7 of 7 items passed, 97 s
+   PASS  antenna      1 of 1 items passed, 105 s
+   PASS  bench        15 of 15 items passed, 109 s
+   PASS  parasitics   3 of 3 items passed, 237 s
+   PASS  electrical   19 of 19 items passed, 238 s
+   PASS  corners      12 of 12 items passed, 241 s
+   PASS  slack        39 of 39 items passed, 241 s
+   PASS  equiv        6 of 6 items passed, 242 s
+   PASS  frozen       4 of 4 items passed, 264 s
+   PASS  clocks       16 of 16 items passed, 390 s
+   PASS  constrained  19 of 19 items passed, 391 s
+   PASS  exceptions   3 of 3 items passed, 391 s
+   PASS  sdc          21 of 21 items passed, 392 s
+   PASS  coverage     3 of 3 items passed, 424 s
+   PASS  power        4 of 4 items passed, 474 s
+   PASS  rtl          7 of 7 items passed, 579 s
+   PASS  routing      6 of 6 items passed, 858 s
+   PASS  macros       19 of 19 items passed, 878 s
+   PASS  gatesim      22 of 22 items passed, 899 s
+   PASS  ir           2 of 2 items passed, 939 s
+   PASS  drc          3 of 3 items passed, 977 s
+   PASS  lvs          13 of 13 items passed, 1067 s
+   FAIL  mutants      1 of 2 items passed, 1160 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 469 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL partition_engine_eco (not signed off): 31 passed; failed: mutants; not applicable: lock, levels
+
+
+3.3 ``release-partition_engine_a1`` (A1 base)
+---------------------------------------------
+
+::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  placement    3 of 3 items passed, 86 s
+   PASS  crossings    7 of 7 items passed, 116 s
+   PASS  antenna      1 of 1 items passed, 147 s
+   PASS  grid         7 of 7 items passed, 168 s
+   PASS  bench        15 of 15 items passed, 196 s
+   PASS  equiv        6 of 6 items passed, 200 s
+   PASS  parasitics   3 of 3 items passed, 258 s
+   PASS  electrical   19 of 19 items passed, 258 s
+   PASS  corners      12 of 12 items passed, 263 s
+   PASS  slack        39 of 39 items passed, 263 s
+   PASS  frozen       15 of 15 items passed, 280 s
+   PASS  constrained  19 of 19 items passed, 471 s
+   PASS  clocks       16 of 16 items passed, 474 s
+   PASS  exceptions   3 of 3 items passed, 476 s
+   PASS  sdc          21 of 21 items passed, 477 s
+   PASS  power        4 of 4 items passed, 483 s
+   PASS  coverage     3 of 3 items passed, 490 s
+   PASS  rtl          7 of 7 items passed, 583 s
+   PASS  lvs          13 of 13 items passed, 740 s
+   PASS  macros       19 of 19 items passed, 776 s
+   PASS  routing      6 of 6 items passed, 854 s
+   PASS  ir           2 of 2 items passed, 902 s
+   PASS  drc          3 of 3 items passed, 933 s
+   PASS  gatesim      22 of 22 items passed, 940 s
+   FAIL  mutants      1 of 2 items passed, 1125 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 436 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL partition_engine_a1 (not signed off): 31 passed; failed: mutants; not applicable: lock, levels
+
+
+3.4 ``release-partition_engine_eco_a1`` (A1, ECO revision)
+----------------------------------------------------------
+
+::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  placement    3 of 3 items passed, 87 s
+   PASS  crossings    7 of 7 items passed, 115 s
+   PASS  antenna      1 of 1 items passed, 121 s
+   PASS  equiv        6 of 6 items passed, 145 s
+   PASS  bench        15 of 15 items passed, 180 s
+   PASS  grid         7 of 7 items passed, 208 s
+   PASS  frozen       15 of 15 items passed, 278 s
+   PASS  parasitics   3 of 3 items passed, 426 s
+   PASS  electrical   19 of 19 items passed, 427 s
+   PASS  corners      12 of 12 items passed, 431 s
+   PASS  slack        39 of 39 items passed, 459 s
+   PASS  coverage     3 of 3 items passed, 476 s
+   PASS  power        4 of 4 items passed, 559 s
+   PASS  rtl          7 of 7 items passed, 588 s
+   PASS  routing      6 of 6 items passed, 588 s
+   PASS  constrained  19 of 19 items passed, 624 s
+   PASS  clocks       16 of 16 items passed, 624 s
+   PASS  exceptions   3 of 3 items passed, 625 s
+   PASS  sdc          21 of 21 items passed, 625 s
+   PASS  lvs          13 of 13 items passed, 721 s
+   PASS  macros       19 of 19 items passed, 768 s
+   PASS  gatesim      22 of 22 items passed, 889 s
+   PASS  ir           2 of 2 items passed, 943 s
+   PASS  drc          3 of 3 items passed, 1039 s
+   FAIL  mutants      1 of 2 items passed, 1161 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 428 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL partition_engine_eco_a1 (not signed off): 31 passed; failed: mutants; not applicable: lock, levels
+
+
+4 Worst paths
+=============
+
+The three worst setup paths of each clock at slow and the three worst hold
+paths at fast, in the functional mode, are listed below from the ordinary
+run ``partition_engine`` of the release build (``scripts/worst_paths.py`` on
+its timing reports). The other three configurations gave the same rows to
+the picosecond. Launch and capture are the clock arrivals at the start and
+end points (for an input port, its input delay), data is the data path's
+delay, and the last column gives its largest stage.
+
+Func mode, setup at slow:
+
+======  ========  ==============================  ==================================  ===========  =========  ==========  =======  ======================================
+Clock   Slack ns  Start                           End                                 Kind         Launch ns  Capture ns  Data ns  Largest stage, ns
+======  ========  ==============================  ==================================  ===========  =========  ==========  =======  ======================================
+clk     +0.699    u_merge_cost (SRAM)             u_merge_cost.a_rdata[16]            SRAM read    2.081      10.431      7.118    u_merge_cost (SRAM)/A_DOUT[16] 6.921
+clk     +0.701    u_merge_cost (SRAM)             u_merge_cost.a_rdata[17]            SRAM read    2.081      10.431      7.115    u_merge_cost (SRAM)/A_DOUT[17] 6.918
+clk     +0.709    u_merge_cost (SRAM)             u_merge_cost.b_rdata[12]            SRAM read    2.081      10.444      7.123    u_merge_cost (SRAM)/B_DOUT[12] 6.922
+ms_clk  +4.034    u_front_end.u_framer.sad_ready  sad_ready                           output port  1.566      --          1.176    u_front_end.u_framer.sad_ready/Q 0.789
+ms_clk  +4.072    u_front_end.u_framer.cmd_ready  cmd_ready                           output port  1.568      --          1.136    u_front_end.u_framer.cmd_ready/Q 0.469
+ms_clk  +4.133    scan_in[6]                      u_front_end.u_framer.cmd_data_q[0]  input port   5.576      11.376      0.922    rebuffer14866/Y 0.499
+======  ========  ==============================  ==================================  ===========  =========  ==========  =======  ======================================
+
+Func mode, hold at fast:
+
+======  ========  =========================  ===================================  ==========  =========  ==========  =======  =================================
+Clock   Slack ns  Start                      End                                  Kind        Launch ns  Capture ns  Data ns  Largest stage, ns
+======  ========  =========================  ===================================  ==========  =========  ==========  =======  =================================
+clk     +0.045    u_sad_tree.cost_a_sad[3]   u_merge_cost (SRAM)                  SRAM input  0.936      0.907       0.361    u_sad_tree.cost_a_sad[3]/Q 0.161
+clk     +0.053    u_sad_tree.cost_b_sad[6]   u_merge_cost (SRAM)                  SRAM input  0.916      0.907       0.398    u_sad_tree.cost_b_sad[6]/Q 0.196
+clk     +0.054    u_sad_tree.cost_a_sad[17]  u_merge_cost (SRAM)                  SRAM input  0.935      0.907       0.367    u_sad_tree.cost_a_sad[17]/Q 0.174
+ms_clk  +0.064    cmd_data[62]               u_front_end.u_framer.cmd_data_q[62]  input port  0.594      0.628       0.055    input10790/X 0.052
+ms_clk  +0.065    cmd_data[22]               u_front_end.u_framer.cmd_data_q[22]  input port  0.593      0.631       0.058    input10754/X 0.055
+ms_clk  +0.066    cmd_data[43]               u_front_end.u_framer.cmd_data_q[43]  input port  0.594      0.628       0.056    input10777/X 0.053
+======  ========  =========================  ===================================  ==========  =========  ==========  =======  =================================
+
+The worst ``clk`` setup paths are reads of the merge-cost SRAM. Its
+clock-to-output at slow (6.92 ns of the 8.333 ns period) is nearly the
+whole path, and the macro and its capture registers are clocked within
+20 ps of each other. The worst ``clk`` hold paths end at the same macro's
+data inputs, from the SAD tree's cost registers, and are bound by the
+macro's hold time at fast (0.37 ns). Both would move next with an earlier
+clock at that macro alone, on its own clock buffer: the read gains setup
+and the inputs gain hold, while its write and address paths, with over
+5 ns to spare, pay. The clock check's skew limit, which counts the SRAMs'
+offsets (0.467 ns of 0.6 ns), bounds that move.
+
+On ``ms_clk`` the worst setup paths are the ready outputs and the scan and
+command inputs, each one register from its port, so only their budgets
+move them. The worst hold paths are the command inputs into the framer's
+registers, with the ports' zero minimum input delay against the tree's
+insertion at fast. A delay cell on each such input, or a shorter ``ms_clk``
+tree, would move them.
+
+5 DRC rules of the release and ordinary runs
+============================================
+
+The DRC reports of an ordinary run hold 862 rule categories and those of a
+release run 590 (counted in the report databases of the base's pair of
+runs, the top cell's entry aside). The 272 that differ are exactly the
+kit's extra rule set, which the sign-off command splits into six scripts in
+an ordinary run. The release log gives the reason: "the kit's extra rules
+were not run: this is a release of over 10,000 cells".
+
+Many extra rules apply to this layout: Metal1 minimum area (M1.d), the
+endcap enclosure of vias on Metal1 to Metal5 (M1.c1 to M5.c1), via rules
+V1 to V4, the latch-up distance to taps (LU.a to LU.d1), and the contact,
+active, gate, n-well and implant rules that the cells meet (Cnt, CntB, Act,
+Gat, NW, pSD). The rest do not (seal ring, pads, bipolar devices, MIM,
+resistors and filler shapes, none of which is drawn). The release runs
+therefore leave out rules that apply, and the ordinary runs of the same
+GDS files ran them all without a marker, in the working build and in the
+release build. Neither kind checks metal density, which the configuration
+leaves off: the block holds no metal fill, and density is judged at the
+top level after fill.

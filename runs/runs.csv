@@ -34,3 +34,5 @@ release_1_2 base A0,2026-12-24,5d2ec02 (layout of fdab411's flow),sign-off,0.699
 release_1_2 eco A0,2026-12-24,016d13f (layout of fdab411's flow),sign-off,0.699,3.93,0.00,0.045,0,0,1155922,"partition_engine_eco: SIGNOFF OPEN, 31 passed, open: mutants; 31 of 54,211 cells moved, no spare; 48.96 mW"
 release_1_2 base A1,2026-12-24,926b50c (A1 stage of e4255eb),sign-off,0.699,3.93,0.00,0.045,0,0,1155922,"partition_engine_a1: SIGNOFF OPEN, 30 passed, open: mutants; frozen 15 of 15, 0 cells changed, 13 nets rerouted, Metal1 to Metal3 and Via1, Via2"
 release_1_2 eco A1,2026-12-24,926b50c (A1 stage of e4255eb),sign-off,0.699,3.93,0.00,0.045,0,0,1155922,"partition_engine_eco_a1: SIGNOFF OPEN, 30 passed, open: mutants; frozen 15 of 15, 0 cells changed, 13 nets rerouted"
+release_1_2 clean build,2026-12-24,0c6edb3 (clean clone; empty build folder),sign-off,0.699,3.93,0.00,0.045,0,0,1155922,"make -j2 signoff: four ordinary runs SIGNOFF OPEN (open: mutants), record and rebuilt passed in each; 7,067 s"
+release_1_2 release runs,2026-12-24,0c6edb3 (same build),release sign-off,0.699,3.93,0.00,0.045,0,0,1155922,"four --release runs SIGNOFF FAIL (failed: mutants, 25 of 30), 1,564 to 1,641 s; extra DRC rules left out by the command (590 of 862)"
