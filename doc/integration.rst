@@ -16,9 +16,11 @@ differs in one field of the decision header (section 10).
 2 Hand-off views
 ================
 
-``make handoff`` builds both revisions and gathers their views in
-``build/handoff/base`` and ``build/handoff/eco``. From a clean build it runs
-the whole flow, first the base revision and then the ECO on the routed base.
+``make handoff`` builds both revisions and their A1 and gathers their views
+in ``build/handoff/base``, ``build/handoff/eco``, ``build/handoff/a1`` and
+``build/handoff/eco_a1``. From a clean build it runs the whole flow, first
+the base revision, then the ECO on the routed base, and then each A1 on its
+routed A0.
 The variable ``HANDOFF_DIR`` moves the output folder.
 
 Each revision folder holds the files listed below. The corners are slow
@@ -311,8 +313,9 @@ A1 changes only Metal1, Via1, Metal2, Via2 and Metal3: the base layers,
 Via3 and above, the pins, the outline and the clock tree are A0's, so an A1
 tape-out reuses A0's masks from Metal4 up and below Metal1.
 
-The views of A1 are those of A0 for the top level. A1's abstract (LEF) is
-A0's byte for byte in both revisions, and its Liberty tables differ from
+A1's views are committed in ``views/a1`` and ``views/eco_a1`` and gathered
+by ``make handoff``. For the top level they equal A0's: A1's abstract (LEF)
+is A0's but for its first line, which names the source, in both revisions, and its Liberty tables differ from
 A0's by at most 0.49 ps at slow, 0.29 ps at typical and 0.05 ps at fast,
 since no port path passes the change (``make a1-views`` and ``make
 eco-a1-views`` build them, compared value by value on the working build of
