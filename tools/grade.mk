@@ -1,0 +1,20 @@
+#------------------------------------------------------------------------------
+# grade.mk
+# Tool command lines of a speed grade
+#------------------------------------------------------------------------------
+
+# A speed grade (GRADE_DIR set) runs every synthesis and layout script
+# through flow/grade.tcl, which reads the grade's own constraints and
+# settings where it has them. Without GRADE_DIR the command lines of
+# flow.mk stand unchanged.
+ifneq ($(GRADE_DIR),)
+
+GRADE_FILES := flow/grade.tcl tools/grade.mk tools/synth_grade.tcl $(sort $(wildcard $(GRADE_DIR)/constraints/*.sdc $(GRADE_DIR)/settings/*.tcl))
+
+run_synthesis = GRADE_DIR=$(GRADE_DIR) GRADE_SCRIPT=tools/synth_grade.tcl $(SYNTH_TOOL) flow/grade.tcl > $(1) 2>&1 \
+    || { tail -n 20 $(1); exit 1; }; ! grep 'SDC-002' $(1)
+
+run_layout = GRADE_DIR=$(GRADE_DIR) GRADE_SCRIPT=$(1) $(layout_session) flow/grade.tcl > $(2) 2>&1 \
+    || { tail -n 20 $(2); exit 1; }
+
+endif
