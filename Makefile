@@ -9,6 +9,7 @@ DESIGN     ?= design.json
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
 
 include tools/flow.mk
+include tools/grade.mk
 
 export THREADS BUILD_DIR
 
@@ -35,9 +36,10 @@ FINAL_DEF      := $(FINAL_DIR)/final.def
 GDS            := $(FINAL_DIR)/final.gds
 
 CONSTRAINTS    := $(wildcard constraints/*.sdc)
-COMMON         := flow/settings/common.tcl flow/query.tcl tools/flow.mk
+COMMON         := flow/settings/common.tcl flow/query.tcl tools/flow.mk $(GRADE_FILES)
 
-SYNTH_INPUTS      := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/flow.mk flow/settings/common.tcl
+SYNTH_INPUTS      := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/flow.mk flow/settings/common.tcl \
+                     $(GRADE_FILES)
 FLOORPLAN_INPUTS  := $(NETLIST) $(COMMON) flow/settings/floorplan.tcl flow/floorplan.tcl \
                      flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS      := $(FLOORPLAN_DB) $(COMMON) $(CONSTRAINTS) flow/settings/place.tcl \
@@ -603,6 +605,7 @@ spares-fault: $(FINAL_DB) $(SPARE_CHECK_INPUTS) tests/cases/spare_damage.tcl
 
 include metal.mk
 include handoff.mk
+include grade_133/grade.mk
 
 # ---- Spare picture ----------------------------------------------------------
 

@@ -434,9 +434,16 @@ dict for {macro name} $macro_buffers {
     set setup_out [worst_check -scenes slow -path_delay max -from $clocks]
     set hold_out [tcl::mathfunc::min [worst_check -scenes slow -path_delay min -from $clocks] \
                                      [worst_check -scenes fast -path_delay min -from $clocks]]
+    # An SRAM that macro_skew_budgets names gets a budget of its own.
+    set earliest $earliest_allowed
+    if {[info exists macro_skew_budgets]} {
+        foreach {prefix budget} $macro_skew_budgets {
+            if {[string match $prefix.* [$macro getName]]} { set earliest [expr {$latest_register - $budget}] }
+        }
+    }
     set allowances [list [expr {$setup_in - $macro_input_setup_keep}] \
                          [expr {$hold_out - $macro_output_hold_keep}] \
-                         [expr {$first_arrival - $earliest_allowed}]]
+                         [expr {$first_arrival - $earliest}]]
     set earlier [expr {max(0.0, [tcl::mathfunc::min {*}$allowances])}]
     dict set plan $macro [list $first_arrival [expr {$first_arrival - $earlier}] $setup_in $hold_in $setup_out $hold_out]
 }
@@ -529,6 +536,121 @@ foreach entry $plan_report {
         $setup_in $hold_in $setup_out $hold_out]
 }
 close $channel
+
+# ---- Read-capture registers ---------------------------------------------------
+
+# The registers that capture an SRAM's read data may be clocked later than
+# the other sinks of their leaves, which moves slack from the SRAM's read to
+# the paths out of those registers. For each SRAM that capture_delay_macros
+# names, the registers that its data outputs reach through at most
+# capture_depth cells of logic get capture_delay_cell buffers in front of
+# their clock pins, one leaf net at a time, while their mean arrival at the
+# slow corner lies more than half a buffer before the target: the domain's
+# latest register less capture_latest_keep. A buffer that takes them past
+# the latest register is taken out again, so skew does not grow.
+if {[info exists capture_delay_macros] && [llength $capture_delay_macros]} {
+    proc capture_registers {macro depth} {
+        set found {}
+        set seen {}
+        set nets {}
+        foreach iterm [$macro getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+        for {set level 0} {$level <= $depth && [llength $nets]} {incr level} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[dict exists $seen [$inst getName]]} continue
+                    if {[$master isBlock]} continue
+                    if {[$master isSequential]} {
+                        if {[[$iterm getMTerm] getName] eq "D"} {
+                            dict set seen [$inst getName] 1
+                            lappend found $inst
+                        }
+                        continue
+                    }
+                    dict set seen [$inst getName] 1
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                }
+            }
+            set nets $next
+        }
+        return $found
+    }
+
+    estimate_parasitics -placement
+    set capture_target [expr {[tcl::mathfunc::max {*}[register_arrivals slow]] - $capture_latest_keep}]
+    set capture_report {}
+    set capture_added 0
+    foreach prefix $capture_delay_macros {
+        set macro ""
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] && [string match $prefix.* [$inst getName]]} { set macro $inst }
+        }
+        if {$macro eq ""} { error "no SRAM instance under $prefix for the read-capture delay" }
+        set registers [capture_registers $macro $capture_depth]
+        if {![llength $registers]} { error "no read-capture register found for [$macro getName]" }
+        # Clock pins by leaf net
+        set by_net {}
+        foreach inst $registers {
+            set clock_iterm [$inst findITerm CLK]
+            dict lappend by_net [[$clock_iterm getNet] getName] $clock_iterm
+        }
+        set index 0
+        dict for {net_name iterms} $by_net {
+            set pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }]
+            set capture_before [expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin slow $core_clock }]] / [llength $pins]}]
+            set capture_arrival $capture_before
+            set step $capture_step_guess
+            set count 0
+            lassign [[[lindex $iterms 0] getInst] getLocation] x y
+            while {$capture_arrival < $capture_target - $step / 2.0 && $count < $capture_max_buffers} {
+                set name capture_[regsub -all {[^A-Za-z0-9]+} $prefix _]_${index}_$count
+                set input_net [[lindex $iterms 0] getNet]
+                insert_buffer -buffer_cell $capture_delay_cell \
+                    -load_pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }] \
+                    -location [list [to_um $x] [to_um $y]] -buffer_name $name -net_name ${name}_net
+                estimate_parasitics -placement
+                set capture_last $capture_arrival
+                set capture_arrival [expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin slow $core_clock }]] / [llength $pins]}]
+                # A buffer that takes the registers past the domain's latest
+                # register would widen the skew: it is taken out again.
+                if {$capture_arrival > $capture_target + $capture_latest_keep} {
+                    set output_net [[lindex $iterms 0] getNet]
+                    set buffer [[$output_net getFirstOutput] getInst]
+                    foreach iterm $iterms {
+                        $iterm disconnect
+                        $iterm connect $input_net
+                    }
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $output_net
+                    estimate_parasitics -placement
+                    set capture_arrival $capture_last
+                    break
+                }
+                set step [expr {max(0.02, $capture_arrival - $capture_last)}]
+                incr count
+            }
+            lappend capture_report [list [$macro getName] $net_name [llength $pins] $capture_before $capture_arrival $count]
+            incr capture_added $count
+            incr index
+        }
+    }
+    detailed_placement
+    set channel [open $stage_dir/capture_delay.rpt w]
+    puts $channel [format "read-capture registers: target %.3f ns at the slow corner (latest register less %.3f ns), %d buffers" \
+        $capture_target $capture_latest_keep $capture_added]
+    puts $channel [format "%-36s %-40s %5s %8s %8s %7s" macro "leaf net" regs before after buffers]
+    foreach entry $capture_report {
+        puts $channel [format "%-36s %-40s %5d %8.3f %8.3f %7d" {*}$entry]
+    }
+    close $channel
+}
 
 # ---- Scan chains after the tree ---------------------------------------------
 

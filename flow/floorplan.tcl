@@ -58,6 +58,9 @@ while {$high - $low > 0.01} {
     if {$usable < $needed_area} { set low $height } else { set high $height }
 }
 set rows         [expr {int(ceil(($high - 2 * $core_margin_y) / $row_height))}]
+# A speed grade that must drop into another grade's place gives that
+# grade's row count instead, so that the outline is the same.
+if {[info exists outline_rows]} { set rows $outline_rows }
 set die_height   [expr {$rows * $row_height + 2 * $core_margin_y}]
 set sites        [expr {int(ceil(($aspect_ratio * $die_height - 2 * $core_margin_x) / $site_width))}]
 set die_width    [expr {$sites * $site_width + 2 * $core_margin_x}]

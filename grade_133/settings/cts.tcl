@@ -1,0 +1,40 @@
+#------------------------------------------------------------------------------
+# cts.tcl
+# Clock-tree settings of the 133 MHz grade, over flow/settings/cts.tcl
+#------------------------------------------------------------------------------
+
+# ---- Macro clock plan -------------------------------------------------------
+
+# Routed, the SRAM clock pins of this grade came out 0.16 to 0.28 ns earlier
+# than the tree's placement estimates, against 0.08 ns for the latest
+# register. With budgets of 0.40 ns, and 0.48 or 0.44 ns for the merge-cost
+# and motion-line SRAMs, the routed skew was 0.62 and 0.67 ns (run record of
+# the grade, runs 2 and 3). A budget of 0.36 ns gave 0.52 ns (run 5).
+set macro_skew_budget     0.36
+# The merge-cost SRAM, whose reads limit, gets a budget of its own, so that
+# its own clock buffer hangs earlier on the tree than the other SRAMs'.
+set macro_skew_budgets {
+    u_merge_cost    0.36
+}
+
+# ---- Read-capture registers -------------------------------------------------
+
+# The registers that capture those reads are clocked later, up to the
+# domain's latest register less capture_latest_keep, by buffers in front of
+# their clock pins.
+set capture_delay_macros  {u_merge_cost u_motion_line}
+set capture_depth         6
+set capture_delay_cell    sg13g2_buf_2
+set capture_latest_keep   0.05
+set capture_max_buffers   3
+# First guess of one buffer's delay; later steps use the delay measured
+set capture_step_guess    0.10
+
+# ---- Repair -----------------------------------------------------------------
+
+# Register-to-register paths lost up to 0.15 ns from the repair after the
+# tree to extraction: the fan-out of u_pu_compare.large_phase into the
+# spare and main u_best registers came out at -0.087 ns with a margin of
+# 0.05 ns (run record of the grade, run 5). The repair after the tree aims
+# further.
+set setup_margin          0.20
