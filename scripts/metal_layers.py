@@ -17,11 +17,14 @@ def sections(path):
     text = open(path).read()
     found = {}
     for name in ("COMPONENTS", "SPECIALNETS", "NETS", "PINS"):
-        start = re.search(r"^%s \d+ ;" % name, text, re.M)
+        start = re.search(r"^%s (\d+) ;" % name, text, re.M)
         if not start:
             sys.exit("%s: no %s section" % (path, name))
         end = text.index("END %s" % name, start.end())
         found[name] = text[start.end():end]
+        count = len(statements(found[name]))
+        if count != int(start.group(1)):
+            sys.exit("%s: %d items read in %s, %s declared" % (path, count, name, start.group(1)))
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     found["units"] = int(units.group(1)) if units else 1000
     return found
@@ -86,6 +89,22 @@ def via_layers(via_name):
     return [via_name]
 
 
+def changed_nets(base_nets, revision_nets):
+    """Nets whose shapes differ, as name -> (shapes before, shapes after)."""
+    changed = {}
+    for name in sorted(set(base_nets) | set(revision_nets)):
+        before = shapes(base_nets.get(name, ""))
+        after = shapes(revision_nets.get(name, ""))
+        if before != after:
+            changed[name] = (before, after)
+    return changed
+
+
+def touched_layers(layer, shape):
+    """Layers one shape lies on: a via's cut and both its metals, else its own."""
+    return via_layers(layer) if "via" in shape else [layer]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base")
@@ -121,17 +140,12 @@ def main():
 
     base_nets = statements(base["NETS"])
     revision_nets = statements(revision["NETS"])
-    changed = {}
-    for name in sorted(set(base_nets) | set(revision_nets)):
-        before = shapes(base_nets.get(name, ""))
-        after = shapes(revision_nets.get(name, ""))
-        if before != after:
-            changed[name] = (before, after)
+    changed = changed_nets(base_nets, revision_nets)
 
     layers = {}
     for name, (before, after) in changed.items():
         for layer, shape in before ^ after:
-            for touched in via_layers(layer) if "via" in shape else [layer]:
+            for touched in touched_layers(layer, shape):
                 layers.setdefault(touched, set()).add(name)
     lines.append("nets routed differently: %d" % len(changed))
     for name in sorted(changed):
