@@ -215,15 +215,31 @@ eco-a1-signoff: $(ECO_A1_FINAL_DEF) $(ECO_A1_GDS) $(ECO_A1_MODELS) $(ECO_A1_TIMI
 
 # ---- Pictures ---------------------------------------------------------------
 
-.PHONY: doc-a1-pictures
+.PHONY: doc-a1-pictures a1-picture-fault
 
 # Changed nets and spares in use of each A1 against its A0, copied to doc/
 doc-a1-pictures: $(FINAL_DEF) $(A1_FINAL_DEF) $(ECO_FINAL_DEF) $(ECO_A1_FINAL_DEF) scripts/a1_picture.py \
-                 scripts/spare_picture.py scripts/metal_layers.py
+                 scripts/spare_picture.py scripts/metal_layers.py a1-picture-fault
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set"; exit 1; }
 	@mkdir -p $(DOC_BUILD)
 	$(PYTHON_EXE) scripts/a1_picture.py $(FINAL_DEF) $(A1_FINAL_DEF) $(DOC_BUILD)/a1_base.png \
-	    --used $$(cat $(A1_DIR)/route/spares_used.txt) --title "partition_engine, A1 of the base revision"
+	    --used $$(cat $(A1_DIR)/route/spares_used.txt) --layers $(METAL_MASKS) \
+	    --title "partition_engine, A1 of the base revision"
 	$(PYTHON_EXE) scripts/a1_picture.py $(ECO_FINAL_DEF) $(ECO_A1_FINAL_DEF) $(DOC_BUILD)/a1_eco.png \
-	    --used $$(cat $(ECO_A1_DIR)/route/spares_used.txt) --title "partition_engine, A1 of the ECO revision"
+	    --used $$(cat $(ECO_A1_DIR)/route/spares_used.txt) --layers $(METAL_MASKS) \
+	    --title "partition_engine, A1 of the ECO revision"
 	cp $(DOC_BUILD)/a1_base.png $(DOC_BUILD)/a1_eco.png doc/
+
+# The picture must refuse the ECO revision's A0 drawn as a metal revision of
+# the base, because its nets are routed again on Metal4 and Via3.
+a1-picture-fault: $(FINAL_DEF) $(ECO_FINAL_DEF) scripts/a1_picture.py scripts/spare_picture.py \
+                  scripts/metal_layers.py
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set"; exit 1; }
+	@mkdir -p $(DOC_BUILD)
+	@if $(PYTHON_EXE) scripts/a1_picture.py $(FINAL_DEF) $(ECO_FINAL_DEF) $(DOC_BUILD)/a1_fault.png \
+	    --layers $(METAL_MASKS) > $(DOC_BUILD)/a1_picture_fault.log 2>&1; then \
+	    echo "the picture passed the ECO revision as a metal revision"; exit 1; fi
+	@grep -q '^A1 picture failed: shapes differ on .*Metal4' $(DOC_BUILD)/a1_picture_fault.log \
+	    || { cat $(DOC_BUILD)/a1_picture_fault.log; echo "no failure of Metal4"; exit 1; }
+	@cat $(DOC_BUILD)/a1_picture_fault.log
+	@echo "the picture failed the ECO revision as expected"

@@ -48,60 +48,63 @@ METAL_COLOURS = {"Metal1": 0x1f6fd1, "Metal2": 0x2e9e44, "Metal3": 0xe08a00, "Me
 VIA_STYLES = {"Via1": (0x202020, 0x202020), "Via2": (0xffffff, 0x202020), "Via3": (0xb0b0b0, 0x202020),
               "Via4": (0xb0b0b0, 0x202020)}
 REMOVED_COLOUR = 0xb4b4b4
+KEPT_SHARE     = 0.3
+KEPT_WIRE      = 1.5
 NO_CELLS = ("sg13g2_fill_", "sg13g2_decap_")
-
-POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
-RECT = re.compile(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
-VIA = re.compile(r"\)\s*([A-Za-z]\w*)\s*$")
+CUT = re.compile(r"(Via|TopVia)\d+")
 
 
 # ---- Wiring -----------------------------------------------------------------
 
-def wiring(text, units):
-    """Wires, patches and vias of one net's routing, in um."""
-    found = set()
-    for part in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW\b", text)[1:]:
-        part = re.split(r"\+\s", part)[0].strip()
-        layer, _, rest = part.partition(" ")
-        rect = RECT.search(rest)
-        body = rest[:rect.start()] if rect else rest
-        points, last = [], None
-        for x, y in POINT.findall(body):
-            last = (int(x) if x != "*" else last[0], int(y) if y != "*" else last[1])
-            points.append(last)
-        if not points:
-            continue
-        points = tuple((x / units, y / units) for x, y in points)
-
-        # A patch is a rectangle relative to its point.
-        if rect:
-            x, y = points[0]
-            left, bottom, right, top = (int(value) / units for value in rect.groups())
-            found.add(("patch", layer, (x + left, y + bottom, x + right, y + top)))
-            continue
-        if len(points) > 1:
-            found.add(("wire", layer, points))
-        via = VIA.search(body)
-        if via:
-            found.add(("via", metal_layers.via_layers(via.group(1))[0], points[-1]))
-    return found
+def drawn_shape(layer, shape, units):
+    """A shape as metal_layers.py gives it, in um, or None for a bare point."""
+    kind, *words = shape.split()
+    try:
+        if kind == "wire" and len(words) == 4:
+            x0, y0, x1, y1 = (int(word) / units for word in words)
+            return ("wire", layer, ((x0, y0), (x1, y1)))
+        if kind == "rect" and len(words) == 7 and words[4] == "@":
+            left, bottom, right, top, x, y = (int(word) / units for word in words[:4] + words[5:])
+            return ("patch", layer, (x + left, y + bottom, x + right, y + top))
+        cut = metal_layers.via_layers(layer)[0]
+        if kind == "via" and len(words) == 3 and words[0] == "at" and CUT.fullmatch(cut):
+            x, y = (int(word) / units for word in words[1:])
+            return ("via", cut, (x, y))
+        if kind == "point" and len(words) == 2:
+            [int(word) for word in words]
+            return None
+    except ValueError:
+        pass
+    raise BadInput(f"cannot draw the shape '{shape}' on {layer}")
 
 
-def changed_nets(a0_path, a1_path):
+def changed_nets(a0_path, a1_path, allowed):
+    """Changed nets' shapes, added, removed and kept, and the layers that differ."""
     base = metal_layers.sections(a0_path)
     revision = metal_layers.sections(a1_path)
-    before = metal_layers.statements(base["NETS"])
-    after = metal_layers.statements(revision["NETS"])
-    nets = {}
-    for name in sorted(set(before) | set(after)):
-        if metal_layers.shapes(before.get(name, "")) == metal_layers.shapes(after.get(name, "")):
-            continue
-        old = wiring(before.get(name, ""), base["units"])
-        new = wiring(after.get(name, ""), revision["units"])
-        nets[name] = {"new": name not in before, "wiring": new, "removed": old - new}
-    if not nets:
+    if base["units"] != revision["units"]:
+        raise BadInput(f"{a0_path} and {a1_path} have different database units")
+    units = base["units"]
+    before_nets = metal_layers.statements(base["NETS"])
+    after_nets = metal_layers.statements(revision["NETS"])
+    changed = metal_layers.changed_nets(before_nets, after_nets)
+    if not changed:
         raise BadInput(f"{a1_path} is routed exactly as {a0_path}")
-    return nets
+
+    # The layers that differ are found as metal_layers.py finds them, so the
+    # key names the same masks as its report.
+    nets, layers = {}, set()
+    for name, (before, after) in changed.items():
+        for layer, shape in before ^ after:
+            layers.update(metal_layers.touched_layers(layer, shape))
+        net = {"new": name not in before_nets}
+        for part, found in (("added", after - before), ("removed", before - after), ("kept", before & after)):
+            net[part] = {drawn for drawn in (drawn_shape(layer, shape, units) for layer, shape in found) if drawn}
+        nets[name] = net
+    if allowed is not None and not layers <= allowed:
+        raise BadInput(f"shapes differ on {', '.join(sorted(layers - allowed))}, outside "
+                       f"{', '.join(sorted(allowed))}")
+    return nets, layers
 
 
 def extent(shapes):
@@ -162,6 +165,12 @@ def text_width(text):
     return CHARACTER_WIDTH * len(text)
 
 
+def faint(colour):
+    channels = [(colour >> shift) & 0xff for shift in (16, 8, 0)]
+    channels = [round(255 - (255 - channel) * KEPT_SHARE) for channel in channels]
+    return (channels[0] << 16) | (channels[1] << 8) | channels[2]
+
+
 def draw_wiring(panel, name, nets, layers):
     regions = {}
 
@@ -169,24 +178,23 @@ def draw_wiring(panel, name, nets, layers):
         regions.setdefault(layer, db.Region()).insert(shape)
 
     for net in nets.values():
-        for source, style in ((net["removed"], "removed"), (net["wiring"], None)):
-            for kind, layer, geometry in source:
-                key = style or layer
+        for part in ("removed", "kept", "added"):
+            for kind, layer, geometry in net[part]:
+                key = {"removed": "removed", "kept": layer + " kept", "added": layer}[part]
                 if kind == "patch":
                     add(key, panel.box(geometry))
                 elif kind == "wire":
-                    width = WIRE_WIDTHS.get(layer, 0.2) * panel.scale
-                    width = max(width, THINNEST_WIRE if style is None else 1.0)
+                    thinnest = {"removed": 1.0, "kept": KEPT_WIRE, "added": THINNEST_WIRE}[part]
+                    width = max(WIRE_WIDTHS.get(layer, 0.2) * panel.scale, thinnest)
                     points = [db.Point(*map(pixels, panel.point(x, y))) for x, y in geometry]
                     half = pixels(width / 2)
                     add(key, db.Path(points, pixels(width), half, half))
-                elif style is None:
+                elif part != "removed":
                     x, y = panel.point(*geometry)
                     side = VIA_SIDE[name] / 2
-                    add(layer, pixel_box(x - side, y - side, x + side, y + side))
+                    add(key, pixel_box(x - side, y - side, x + side, y + side))
     for layer, region in regions.items():
-        if layer in layers:
-            layers[layer].insert(region.merged() & db.Region(panel.frame))
+        layers[layer].insert(region.merged() & db.Region(panel.frame))
 
 
 def draw_cells(panel, cells, cluster, used, layers):
@@ -203,7 +211,7 @@ def draw_cells(panel, cells, cluster, used, layers):
             layers["cell"].insert(shape)
 
 
-def draw(model, cells, nets, used, title, png):
+def draw(model, cells, nets, changed_layers, used, title, png):
     layout = db.Layout()
     layout.dbu = DBU
     top = layout.create_cell("a1")
@@ -221,10 +229,17 @@ def draw(model, cells, nets, used, title, png):
     layers["spare"]   = layer("spare", 0xffffff, 0x202020, width=2, pattern=1)
     layers["in use"]  = layer("in use", USED_COLOUR, 0x202020, width=2)
     layers["removed"] = layer("removed", REMOVED_COLOUR, REMOVED_COLOUR)
-    metals = sorted({layer_name for net in nets.values() for kind, layer_name, _ in net["wiring"]
-                     if kind != "via"})
-    vias = sorted({layer_name for net in nets.values() for kind, layer_name, _ in net["wiring"]
-                   if kind == "via"})
+    kept = {layer_name for net in nets.values() for _, layer_name, _ in net["kept"]}
+    metals = sorted(name for name in changed_layers if not CUT.fullmatch(name))
+    vias = sorted(name for name in changed_layers if CUT.fullmatch(name))
+    kept_metals = sorted(name for name in kept if not CUT.fullmatch(name))
+    kept_vias = sorted(name for name in kept if CUT.fullmatch(name))
+    for name in kept_metals:
+        colour = faint(METAL_COLOURS.get(name, 0x6b6b6b))
+        layers[name + " kept"] = layer(name + " kept", colour, colour)
+    for name in kept_vias:
+        fill, frame = VIA_STYLES.get(name, (0xb0b0b0, 0x202020))
+        layers[name + " kept"] = layer(name + " kept", faint(fill), faint(frame))
     for name in metals:
         colour = METAL_COLOURS.get(name, 0x6b6b6b)
         layers[name] = layer(name, colour, colour)
@@ -237,8 +252,8 @@ def draw(model, cells, nets, used, title, png):
     text = layer("labels", 0x202020, 0x202020)
 
     # Windows: the changed nets' wiring, and the cluster that holds most spares in use
-    window = grow(extent([shape for net in nets.values() for shape in net["wiring"] | net["removed"]]),
-                  WINDOW_MARGIN)
+    window = grow(extent([shape for net in nets.values() for part in ("added", "removed", "kept")
+                          for shape in net[part]]), WINDOW_MARGIN)
     spares = model["spares"]
     number = None
     if used:
@@ -326,18 +341,25 @@ def draw(model, cells, nets, used, title, png):
     y -= LINE / 2
     write_text(text, "Key", x, y)
     y -= HEADING
-    keys = [(name, name) for name in metals] + [(name, name) for name in vias]
-    keys += [("removed", "A0 wiring removed"), ("in use", "spare in use"),
-             ("spare", "other spare of the cluster"), ("cell", "other cell"), ("sram", "SRAM")]
+    keys = [("Shapes that differ from A0", None)]
+    keys += [(name, name) for name in metals + vias] + [("removed", "A0 wiring removed")]
+    keys += [("Shapes kept as in A0", None)]
+    keys += [(name + " kept", name) for name in kept_metals + kept_vias]
+    keys += [("Cells", None), ("in use", "spare in use"), ("spare", "other spare of the cluster"),
+             ("cell", "other cell"), ("sram", "SRAM")]
     for name, label in keys:
-        if name in vias:
+        if label is None:
+            write_text(text, name, x + 14.0, y)
+            y -= LINE
+            continue
+        if name.split()[0] in vias + kept_vias:
             side = VIA_SIDE["close-up"] / 2
-            layers[name].insert(pixel_box(x + 20.0 - side, y - side, x + 20.0 + side, y + side))
-        elif name in metals or name == "removed":
-            layers[name].insert(pixel_box(x + 4.0, y - 2.5, x + 36.0, y + 2.5))
+            layers[name].insert(pixel_box(x + 34.0 - side, y - side, x + 34.0 + side, y + side))
+        elif name.split()[0] in metals + kept_metals or name == "removed":
+            layers[name].insert(pixel_box(x + 18.0, y - 2.5, x + 50.0, y + 2.5))
         else:
-            layers[name].insert(pixel_box(x + 6.0, y - 8.0, x + 34.0, y + 8.0))
-        write_text(text, label, x + 48.0, y)
+            layers[name].insert(pixel_box(x + 20.0, y - 8.0, x + 48.0, y + 8.0))
+        write_text(text, label, x + 62.0, y)
         y -= LINE
     canvas_bottom = min(canvas_bottom, y - MARGIN)
 
@@ -434,22 +456,25 @@ def main():
     parser.add_argument("png", metavar="PNG")
     parser.add_argument("--used", nargs="+", default=[], metavar="NAME")
     parser.add_argument("--title", default="partition_engine, A1 of the base revision")
+    parser.add_argument("--layers", metavar="LIST", help="comma-separated layers whose shapes may differ")
     arguments = parser.parse_args()
     used = list(dict.fromkeys(arguments.used))
+    allowed = set(arguments.layers.split(",")) if arguments.layers is not None else None
     try:
         if os.path.exists(arguments.png):
             os.remove(arguments.png)
+        nets, changed_layers = changed_nets(arguments.a0_def, arguments.a1_def, allowed)
         design = spare_picture.read_def(arguments.a0_def, with_nets=True)
         model = spare_picture.collect(design)
         spare_picture.check_used(used, model, design, arguments.a0_def, arguments.a1_def)
         sizes = spare_picture.read_sizes(spare_picture.lef_paths(set()))
         cells = placed_cells(design, sizes, design["units"])
-        nets = changed_nets(arguments.a0_def, arguments.a1_def)
-        width, height, window = draw(model, cells, nets, used, arguments.title, arguments.png)
+        width, height, window = draw(model, cells, nets, changed_layers, used, arguments.title, arguments.png)
     except (BadInput, OSError) as problem:
         print(f"A1 picture failed: {problem}", file=sys.stderr)
         return 1
-    print(f"{len(nets)} changed nets, {len(used)} spares in use, window "
+    print(f"{len(nets)} changed nets, shapes differ on {', '.join(sorted(changed_layers))}, "
+          f"{len(used)} spares in use, window "
           f"({window[0]:.1f} {window[1]:.1f}) ({window[2]:.1f} {window[3]:.1f}) um, "
           f"{width}x{height} px: {arguments.png}")
     return 0
