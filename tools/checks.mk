@@ -37,12 +37,12 @@ $(PLACE_NETLIST) $(FUNCTIONAL_NETLIST) &: $(PLACE_DB) scripts/write_netlist.tcl 
 
 # The flow's synthesis keeps no stages, which eqcheck needs on this design, so
 # a second run writes them and must give the same netlist byte for byte.
-$(STAGES_NETLIST): $(NETLIST) tools/equiv_stages.tcl
+$(STAGES_NETLIST): $(NETLIST) tools/equiv_stages.tcl $(GRADE_FILES)
 	@rm -rf $(EQUIV_DIR)/stages
 	@mkdir -p $(EQUIV_DIR)/stages
 	STAGES_DIR=$(EQUIV_DIR)/stages/stages SYNTH_OUTPUT_DIR=$(EQUIV_DIR)/stages \
 	    SYNTH_FILE_LIST=$(SYNTH_DIR)/files.f \
-	    $(SYNTH_TOOL) tools/equiv_stages.tcl > $(EQUIV_DIR)/stages/synth.log 2>&1 \
+	    $(call synth_script,tools/equiv_stages.tcl) > $(EQUIV_DIR)/stages/synth.log 2>&1 \
 	    || { tail -n 20 $(EQUIV_DIR)/stages/synth.log; rm -f $@; exit 1; }
 	@cmp -s $@ $(NETLIST) || { echo "the run with stages gave another netlist than $(NETLIST)"; \
 	    rm -f $@; exit 1; }

@@ -17,13 +17,13 @@ ECO_XCHECK_FAULT    := $(ECO_DIR)/xcheck-fault
 # The frozen RTL is synthesized again with stages, and must give the base's
 # netlist byte for byte, so that the proof below is against the RTL that the
 # base was built from.
-$(ECO_STAGES_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/equiv_stages.tcl
+$(ECO_STAGES_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/equiv_stages.tcl $(GRADE_FILES)
 	@rm -rf $(ECO_EQUIV_DIR)/stages
 	@mkdir -p $(ECO_EQUIV_DIR)/stages
 	@printf '%s\n' $(RTL_FILES) > $(ECO_EQUIV_DIR)/files.f
 	STAGES_DIR=$(ECO_EQUIV_DIR)/stages/stages SYNTH_OUTPUT_DIR=$(ECO_EQUIV_DIR)/stages \
 	    SYNTH_FILE_LIST=$(ECO_EQUIV_DIR)/files.f \
-	    $(SYNTH_TOOL) tools/equiv_stages.tcl > $(ECO_EQUIV_DIR)/stages/synth.log 2>&1 \
+	    $(call synth_script,tools/equiv_stages.tcl) > $(ECO_EQUIV_DIR)/stages/synth.log 2>&1 \
 	    || { tail -n 20 $(ECO_EQUIV_DIR)/stages/synth.log; rm -f $@; exit 1; }
 	@cmp -s $@ $(ECO_BASE_DIR)/synth/synth.v || { \
 	    echo "the frozen RTL gave another netlist than $(ECO_BASE_DIR)/synth/synth.v"; rm -f $@; exit 1; }

@@ -11,10 +11,18 @@ ifneq ($(GRADE_DIR),)
 
 GRADE_FILES := flow/grade.tcl tools/grade.mk tools/synth_grade.tcl $(sort $(wildcard $(GRADE_DIR)/constraints/*.sdc $(GRADE_DIR)/settings/*.tcl))
 
-run_synthesis = GRADE_DIR=$(GRADE_DIR) GRADE_SCRIPT=tools/synth_grade.tcl $(SYNTH_TOOL) flow/grade.tcl > $(1) 2>&1 \
-    || { tail -n 20 $(1); exit 1; }; ! grep 'SDC-002' $(1)
+# $(call synth_script,SCRIPT): one synthesis script of the grade
+synth_script = GRADE_DIR=$(GRADE_DIR) GRADE_SCRIPT=tools/synth_grade.tcl SYNTH_GRADE_SCRIPT=$(1) \
+    $(SYNTH_TOOL) flow/grade.tcl
+
+run_synthesis = $(call synth_script,tools/synth.tcl) > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }; \
+    ! grep 'SDC-002' $(1)
 
 run_layout = GRADE_DIR=$(GRADE_DIR) GRADE_SCRIPT=$(1) $(layout_session) flow/grade.tcl > $(2) 2>&1 \
     || { tail -n 20 $(2); exit 1; }
+
+else
+
+synth_script = $(SYNTH_TOOL) $(1)
 
 endif
