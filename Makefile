@@ -261,7 +261,7 @@ early: $(PLACE_DB)
 	signoff run signoff/partition_engine.toml --early $(PLACE_DEF)
 
 # Every layout is built first, each revision by a make of its own since it
-# starts from the routed database of the one before. The four sign-off runs
+# starts from the routed database of the one before. The six sign-off runs
 # then go side by side under -j.
 SIGNOFF_JOBS ?= 4
 
@@ -269,12 +269,14 @@ SIGNOFF_JOBS ?= 4
 
 signoff:
 	$(MAKE) --no-print-directory layouts
-	$(MAKE) --no-print-directory base-signoff eco-signoff a1-signoff eco-a1-signoff
+	$(MAKE) --no-print-directory base-signoff eco-signoff a1-signoff eco-a1-signoff grade-133-signoff \
+	    grade-133-eco-signoff
 
 layouts:
 	$(MAKE) --no-print-directory final gds
 	$(MAKE) --no-print-directory eco-views eco-gds a1-synth
 	$(MAKE) --no-print-directory a1-views a1-gds eco-a1-views eco-a1-gds
+	$(MAKE) --no-print-directory grade-133-eco
 
 # Sign-off of the routed base reads the synthesized netlist, the final DEF and
 # the merged GDS, as its configuration names them.
@@ -518,7 +520,7 @@ mutant-proofs-fault:
 
 # ---- Clock plan and hold cells ------------------------------------------------
 
-.PHONY: macro-clock macro-clock-fault hold-cells eco-hold-cells doc-clock-picture mutant-probes
+.PHONY: macro-clock macro-clock-fault path-classes hold-cells eco-hold-cells doc-clock-picture mutant-probes
 
 # $(call macro_clock,DB,VIEWS_DIR,SDC,REPORT)
 macro_clock = MACRO_DB=$(1) MACRO_VIEWS=$(2) MACRO_SDC=$(3) \
@@ -540,6 +542,14 @@ macro-clock-fault: $(VIEWS)
 	    || { tail -n 20 $(CHECK_DIR)/macro_clock_fault.rpt; echo "no slack failure reported"; exit 1; }
 	@grep '^FAIL' $(CHECK_DIR)/macro_clock_fault.rpt
 	@echo "the SRAM clock report failed the 3 ns core period as expected"
+
+# Setup endpoints of the routed base under 0.3 ns of slack, by path class
+path-classes: $(VIEWS)
+	@mkdir -p $(CHECK_DIR)
+	CLASS_DB=$(ROUTE_DB) CLASS_SPEF_SLOW=$(VIEWS_DIR)/partition_engine_slow.spef CLASS_LIMIT=0.3 \
+	    CLASS_REPORT=$(CHECK_DIR)/path_classes.rpt \
+	    $(call run_layout,scripts/path_classes.tcl,$(CHECK_DIR)/path_classes.log)
+	@cat $(CHECK_DIR)/path_classes.rpt
 
 # Hold cells of each revision by one rule, by class
 hold-cells: $(FINAL_DB)

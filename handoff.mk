@@ -1,6 +1,6 @@
 #------------------------------------------------------------------------------
 # handoff.mk
-# Hand-off views of both revisions and of their A1
+# Hand-off views of both revisions, of their A1 and of the 133 MHz grade
 #------------------------------------------------------------------------------
 
 HANDOFF_DIR      ?= build/handoff
@@ -43,6 +43,7 @@ final_def_eco_a1 := $(ECO_A1_FINAL_DEF)
 handoff: handoff-base
 	@$(MAKE) --no-print-directory handoff-eco
 	@$(MAKE) --no-print-directory handoff-a1 handoff-eco-a1
+	@$(MAKE) --no-print-directory grade-133-handoff
 
 handoff-base: $(addprefix $(HANDOFF_BASE)/,$(HANDOFF_VIEWS)) $(HANDOFF_REPORTS)/base_models.rpt
 handoff-eco: $(addprefix $(HANDOFF_ECO)/,$(HANDOFF_VIEWS)) $(HANDOFF_REPORTS)/eco_models.rpt
@@ -210,6 +211,9 @@ handoff-views: handoff
 	cp $(addprefix $(HANDOFF_ECO)/,$(HANDOFF_KEPT)) views/eco/
 	cp $(addprefix $(HANDOFF_A1)/,$(HANDOFF_KEPT)) views/a1/
 	cp $(addprefix $(HANDOFF_ECO_A1)/,$(HANDOFF_KEPT)) views/eco_a1/
+	@mkdir -p views/grade_133/base views/grade_133/eco
+	cp $(addprefix $(HANDOFF_DIR)/grade_133/base/,$(HANDOFF_KEPT)) views/grade_133/base/
+	cp $(addprefix $(HANDOFF_DIR)/grade_133/eco/,$(HANDOFF_KEPT)) views/grade_133/eco/
 
 # ---- Model against the block ------------------------------------------------
 
@@ -225,7 +229,7 @@ $(HANDOFF_LOGS)/%_block.tsv: $(HANDOFF_DIR)/%/partition_engine_slow.spef $(CONST
 	COMPARE_SIDE=block COMPARE_DB=$(route_db_$*) COMPARE_SPEF=$< COMPARE_SDC=$(sdc_dir_$*)/func.sdc COMPARE_OUT=$@ \
 	    $(call run_layout,scripts/model_compare.tcl,$(HANDOFF_LOGS)/$*_block.log)
 
-HANDOFF_REVISIONS := base eco a1 eco_a1
+HANDOFF_REVISIONS ?= base eco a1 eco_a1
 
 $(HANDOFF_COMPARE): $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_LOGS)/$(revision)_model.tsv \
                     $(HANDOFF_LOGS)/$(revision)_block.tsv) scripts/compare_arcs.py
@@ -236,6 +240,7 @@ $(HANDOFF_COMPARE): $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_LOGS)/$(re
 
 handoff-compare: handoff
 	@$(MAKE) --no-print-directory $(HANDOFF_COMPARE)
+	@$(MAKE) --no-print-directory grade-133-handoff-compare
 
 # ---- Pins and keep-out ------------------------------------------------------
 
@@ -247,3 +252,4 @@ $(HANDOFF_REPORTS)/%_pins.rpt: $(HANDOFF_DIR)/%/partition_engine.lef scripts/pin
 
 handoff-pins: handoff
 	@$(MAKE) --no-print-directory $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_REPORTS)/$(revision)_pins.rpt)
+	@$(MAKE) --no-print-directory grade-133-handoff-pins

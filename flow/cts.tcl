@@ -166,6 +166,72 @@ for {set level 1} {$level <= $trunk_levels} {incr level} {
 }
 set taps $nodes
 
+# Registers that the data outputs of an SRAM reach through at most depth
+# cells of logic
+proc capture_registers {macro depth} {
+    set found {}
+    set seen {}
+    set nets {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    for {set level 0} {$level <= $depth && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[dict exists $seen [$inst getName]]} continue
+                if {[$master isBlock]} continue
+                if {[$master isSequential]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} {
+                        dict set seen [$inst getName] 1
+                        lappend found $inst
+                    }
+                    continue
+                }
+                dict set seen [$inst getName] 1
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# An SRAM that macro_tap_groups names shares one tap with the registers that
+# capture its reads, so that their clock paths part only below that tap.
+set forced_tap {}
+set group_tap {}
+if {[info exists macro_tap_groups]} {
+    foreach prefix $macro_tap_groups {
+        set macro ""
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] && [string match $prefix.* [$inst getName]]} { set macro $inst }
+        }
+        if {$macro eq ""} { error "no SRAM instance under $prefix for a tap group" }
+        set pins [lsearch -all -inline -exact -index 0 [lmap iterm $macro_clock_pins { list [$iterm getInst] $iterm }] $macro]
+        lassign [[lindex $pins 0 1] getAvgXY] found x y
+        set x [to_um $x]
+        set y [to_um $y]
+        set best ""
+        foreach tap $taps {
+            lassign $tap xy net
+            set distance [expr {abs([lindex $xy 0] - $x) + abs([lindex $xy 1] - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $net
+            }
+        }
+        dict set group_tap $prefix $nearest
+        foreach inst [capture_registers $macro $capture_depth] { dict set forced_tap [$inst getName] $nearest }
+        puts "tap group $prefix: [$nearest getName], [llength [capture_registers $macro $capture_depth]] read-capture registers"
+    }
+}
+
 # Every sink of clk moves to its nearest tap.
 set root_input [[$block findInst clk_trunk_root] findITerm A]
 set sinks {}
@@ -184,6 +250,9 @@ foreach iterm $sinks {
             set best $distance
             set nearest $net
         }
+    }
+    if {[dict exists $forced_tap [[$iterm getInst] getName]]} {
+        set nearest [dict get $forced_tap [[$iterm getInst] getName]]
     }
     $iterm disconnect
     $iterm connect $nearest
@@ -450,10 +519,10 @@ dict for {macro name} $macro_buffers {
 
 # Nets of the ungated clk tree with their arrival at the slow corner, the
 # place of their driver and room under the fanout limit
-proc tree_nets {} {
+proc tree_nets {{root ""}} {
     global core_net core_clock cluster_size
     set found {}
-    set nets [list $core_net]
+    set nets [list [expr {$root eq "" ? $core_net : $root}]]
     while {[llength $nets]} {
         set next {}
         foreach net $nets {
@@ -491,7 +560,12 @@ dict for {macro entry} $plan {
     set input_time [clock_arrival [sta::db_to_sta_pin [$buffer findITerm A]] slow $core_clock]
     set own_delay [expr {$first_time - $input_time}]
     set ranked {}
-    foreach candidate [tree_nets] {
+    # An SRAM of a tap group hangs only on its tap's tree.
+    set root ""
+    dict for {prefix tap_net} $group_tap {
+        if {[string match $prefix.* [$macro getName]]} { set root $tap_net }
+    }
+    foreach candidate [tree_nets $root] {
         lassign $candidate net time x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance > $macro_search_radius} continue
@@ -499,6 +573,7 @@ dict for {macro entry} $plan {
         lappend ranked [list [expr {abs($guess - $target)}] $net $x $y]
     }
     set best [list [expr {abs($first_time - $target)}] $input_net [lindex [$buffer getLocation] 0] [lindex [$buffer getLocation] 1] $first_time]
+    if {$root ne ""} { lset best 0 1e9 }
     foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_candidates - 1}]] {
         lassign $candidate - net x y
         [$buffer findITerm A] disconnect
@@ -549,39 +624,6 @@ close $channel
 # latest register less capture_latest_keep. A buffer that takes them past
 # the latest register is taken out again, so skew does not grow.
 if {[info exists capture_delay_macros] && [llength $capture_delay_macros]} {
-    proc capture_registers {macro depth} {
-        set found {}
-        set seen {}
-        set nets {}
-        foreach iterm [$macro getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-        }
-        for {set level 0} {$level <= $depth && [llength $nets]} {incr level} {
-            set next {}
-            foreach net $nets {
-                foreach iterm [$net getITerms] {
-                    if {![$iterm isInputSignal]} continue
-                    set inst [$iterm getInst]
-                    set master [$inst getMaster]
-                    if {[dict exists $seen [$inst getName]]} continue
-                    if {[$master isBlock]} continue
-                    if {[$master isSequential]} {
-                        if {[[$iterm getMTerm] getName] eq "D"} {
-                            dict set seen [$inst getName] 1
-                            lappend found $inst
-                        }
-                        continue
-                    }
-                    dict set seen [$inst getName] 1
-                    foreach out [$inst getITerms] {
-                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
-                    }
-                }
-            }
-            set nets $next
-        }
-        return $found
-    }
 
     estimate_parasitics -placement
     set capture_target [expr {[tcl::mathfunc::max {*}[register_arrivals slow]] - $capture_latest_keep}]

@@ -17,6 +17,8 @@ source flow/query.tcl
 
 set limit  [expr {[info exists ::env(CLASS_LIMIT)] ? $::env(CLASS_LIMIT) : 0.0}]
 set sdc    [expr {[info exists ::env(CLASS_SDC)] ? $::env(CLASS_SDC) : "constraints/func.sdc"}]
+# A speed grade reads its own file in place of the shared one.
+if {[llength [info procs grade_constraint]]} { set sdc [grade_constraint $sdc] }
 
 if {[info exists ::env(CLASS_SPEF_SLOW)]} {
     source flow/corners.tcl

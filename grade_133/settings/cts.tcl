@@ -17,6 +17,16 @@ set macro_skew_budgets {
     u_merge_cost    0.36
 }
 
+# The merge-cost SRAM and the registers that capture its reads hang on one
+# tap, so that their clock paths part only below it and the derates of
+# on-chip variation apply to less of them. On the trunk's nearest taps the
+# SRAM and its capture registers shared only the trunk's first two buffers,
+# and sign-off read its reads at -0.011 ns (run record of the grade, run 6).
+set macro_tap_groups      {u_merge_cost}
+set macro_skew_budgets {
+    u_merge_cost    0.42
+}
+
 # ---- Read-capture registers -------------------------------------------------
 
 # The registers that capture those reads are clocked later, up to the
@@ -38,3 +48,7 @@ set capture_step_guess    0.10
 # 0.05 ns (run record of the grade, run 5). The repair after the tree aims
 # further.
 set setup_margin          0.20
+
+# ---- Leaf trees ---------------------------------------------------------------
+
+set tree_leaf_buffer      {sg13g2_buf_2 sg13g2_buf_4}

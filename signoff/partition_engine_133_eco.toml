@@ -1,0 +1,172 @@
+# ------------------------------------------------------------------------------
+# partition_engine_133_eco.toml -- sign-off configuration, 133 MHz grade, ECO
+# ------------------------------------------------------------------------------
+
+include = "signoff/partition_engine_133.limits.toml"
+design  = "design_133.json"
+
+# Scale of every time-out of the sign-off command, the smallest that would
+# let the mutation proof of survivor 25 finish (326 s against 20 s)
+patience = 17
+
+# The base's build folder, the ECO's and the hand-off folder, which a
+# development run can move
+[vars]
+base    = "build/partition_engine_133"
+eco     = "build/partition_engine_133/eco"
+handoff = "build/handoff"
+
+# ---- Layout of the ECO revision ---------------------------------------------
+
+# The ECO keeps the RTL, so the grade base's synthesized netlist is the
+# reference.
+[files]
+synth = "$base/synth/synth.v"
+def   = "$eco/final/final.def"
+gds   = "$eco/final/final.gds"
+
+# ---- Frozen against the routed base -----------------------------------------
+
+[frozen]
+start  = "$base/final/final.def"
+keep   = ["clock_tree", "logic", "outline", "ports"]
+reason = "the ECO moves the collocated pins and may add, size or move data-path cells only"
+
+# Cells added, sized or moved, at most 3% of the base's placed cells
+[[goal]]
+figure = "disturbed_share"
+value  = "(cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max    = 0.03
+
+# ---- Modes ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["grade_133/constraints/eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["eco/shift.sdc"]
+
+# ---- Port budgets of the ECO revision ---------------------------------------
+
+# Decision output and collocated input at 50% of the core period
+[[timing.port]]
+name       = ["dec_*", "col_*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# The shift mode keeps every functional budget, taken of its 40 ns period
+[[timing.port]]
+name       = ["sad_*", "cmd_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name       = ["dec_*", "col_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Scan ports at 40% of their chain's clock in both modes
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# ---- Macros -----------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# ---- Crossings --------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_front_end.u_cmd_fifo.rd_gray_q", "u_front_end.u_cmd_fifo.wr_gray_q",
+          "u_front_end.u_sad_fifo.rd_gray_q", "u_front_end.u_sad_fifo.wr_gray_q"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ms_rst_n"]
+to     = ["u_ms_reset_sync.stage1_q", "u_ms_reset_sync.stage2_q"]
+reason = "motion-search reset, asserted asynchronously, released by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+reason = "core reset, asserted asynchronously, released by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage2_q", "u_ms_reset_sync.stage2_q"]
+reason = "each domain's synchronized reset enters the other domain through a two-flop synchronizer as a synchronous clear"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_front_end.u_sad_fifo.g_slot[*].slot_q", "u_front_end.u_cmd_fifo.g_slot[*].slot_q"]
+to     = ["u_front_end.u_grid_writer.grid_wr_data", "u_front_end.u_decoder.word_q"]
+reason = "FIFO words are read only after their write pointer has passed the read side's synchronizer"
+
+# ---- Structure ----------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]",
+          "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]",
+          "col_data[28]", "col_data[29]", "col_data[30]",
+          "sad_data[12]", "sad_data[13]", "sad_data[14]", "sad_data[15]",
+          "sad_data[28]", "sad_data[29]", "sad_data[30]", "sad_data[31]",
+          "sad_data[44]", "sad_data[45]", "sad_data[46]", "sad_data[47]",
+          "sad_data[60]", "sad_data[61]", "sad_data[62]", "sad_data[63]",
+          "sad_data[76]", "sad_data[77]", "sad_data[78]", "sad_data[79]",
+          "sad_data[92]", "sad_data[93]", "sad_data[94]", "sad_data[95]",
+          "sad_data[108]", "sad_data[109]", "sad_data[110]", "sad_data[111]",
+          "sad_data[124]", "sad_data[125]", "sad_data[126]", "sad_data[127]"]
+reason = "fields that the interface document marks as ignored: command bits 59:52 in every word type, the reference of a collocated word (vectors come scaled to reference 0) and bits 15:12 of each SAD"
+
+# ---- Scan -------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ---- Committed views --------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/grade_133/eco/partition_engine.lef"
+built     = "$handoff/grade_133/eco/partition_engine.lef"
+
+[[rebuilt]]
+committed = "views/grade_133/eco/partition_engine_slow.lib"
+built     = "$handoff/grade_133/eco/partition_engine_slow.lib"
+
+[[rebuilt]]
+committed = "views/grade_133/eco/partition_engine_typical.lib"
+built     = "$handoff/grade_133/eco/partition_engine_typical.lib"
+
+[[rebuilt]]
+committed = "views/grade_133/eco/partition_engine_fast.lib"
+built     = "$handoff/grade_133/eco/partition_engine_fast.lib"
+
+# ---- Faults -----------------------------------------------------------------
+
+# The base's decision budget in the ECO's constraints must fail the sdc check.
+[[fault]]
+patch = "tests/faults/grade_133_eco_decision_budget.patch"
+fails = "sdc"
