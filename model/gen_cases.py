@@ -552,6 +552,67 @@ def case_long(n):
 
 
 # ------------------------------------------------------------------------------
+# Broken chain
+# ------------------------------------------------------------------------------
+
+# Pictures of four CTUs a row and two rows, each given by the CTUs that the
+# stream carries, in stream order
+CHAIN_PICTURES = [
+    (60, [(0, 0), (1, 0), (3, 0), (0, 1), (1, 1), (2, 1), (3, 1)]),
+    (61, [(0, 0), (1, 0), (2, 0), (0, 1), (1, 1), (2, 1), (3, 1)]),
+    (62, [(0, 0), (1, 0), (2, 0), (3, 0), (0, 1)]),
+    (63, [(1, 1), (2, 1), (3, 1)]),
+    (64, [(0, 0), (1, 0), (2, 0), (3, 0)]),
+    (65, [(0, 1), (1, 1), (2, 1), (3, 1)]),
+]
+
+CHAIN_FLAGS = ([True, True] + [False] * 5 + [True] * 3 + [False] * 4
+               + [True] * 5 + [False] * 3 + [True] * 4 + [False] * 4)
+
+
+class BreakBlindEngine(model.Engine):
+    # Chains every CTU that follows a chained one, as an engine that misses
+    # the raster and picture checks would.
+    def is_chained(self, ctu):
+        if (ctu.ctu_x, ctu.ctu_y) == (0, 0):
+            return True
+        return self.previous is not None and self.previous["chained"]
+
+
+def chain_flags_as_planned(results):
+    return [result.chained for result in results] == CHAIN_FLAGS
+
+
+def breaks_change_decisions(results):
+    # The first CTU after each break must decide otherwise with its
+    # neighbours, so that a break is seen in A0 too.
+    engine = BreakBlindEngine()
+    blind = [engine.decide(result.ctu) for result in results]
+    breaks = 0
+    for previous, result, other in zip(results, results[1:], blind[1:]):
+        if previous.chained and not result.chained:
+            if other.words == result.words:
+                return False
+            breaks += 1
+    return breaks == 4
+
+
+def case_chain_break(n):
+    rng = random.Random(0xC4A2)
+    stream = CaseStream(rng, n)
+    stream.checks = [(30, [("chain broken by skipped CTUs and picture changes", chain_flags_as_planned),
+                           ("the first CTU after each break decides otherwise with neighbours",
+                            breaks_change_decisions)])]
+    config = Config(44, 16, 8, 2)
+    for picture, positions in CHAIN_PICTURES:
+        scene = random_scene(rng, config, picture)
+        stream.config(config)
+        for ctu_x, ctu_y in positions:
+            stream.add(build_ctu(rng, scene, ctu_x, ctu_y, n))
+    return stream
+
+
+# ------------------------------------------------------------------------------
 # Coverage tally
 # ------------------------------------------------------------------------------
 
@@ -1249,6 +1310,7 @@ CASES = {
     "configs": case_configs,
     "directed": case_directed,
     "long": case_long,
+    "chain_break": case_chain_break,
 }
 
 
@@ -1279,7 +1341,7 @@ def main():
         stream = CASES[name](arguments.n)
         results, _ = finish(stream, Path(arguments.out) / name)
         words = sum(len(result.words) for result in results)
-        print("%-9s %3d CTUs %5d decision words" % (name, len(results), words))
+        print("%-11s %3d CTUs %5d decision words" % (name, len(results), words))
         check_properties(name, stream, results)
         tally(results, counts)
         stream_tally(stream, counts)

@@ -336,7 +336,7 @@ def read_lines(path):
     return path.read_text().splitlines()
 
 
-@pytest.mark.parametrize("name", ["edges", "directed"])
+@pytest.mark.parametrize("name", ["edges", "directed", "chain_break"])
 def test_generated_case_round_trip(tmp_path, name):
     stream = gen_cases.CASES[name](12)
     gen_cases.finish(stream, tmp_path)
@@ -458,3 +458,22 @@ def test_committed_a1_headers_carry_the_chained_flag():
         alone = headers(read_words(case / "dec_unchained_a1.hex"))
         assert {word & FIELD for word in alone} == {0}, case.name
         assert {word & FIELD for word in words + alone} == {0, FLAG}, case.name
+
+
+def test_chain_break_case_clears_the_flag_after_each_break():
+    case = ROOT / "tests" / "cases" / "chain_break"
+    ctus, _ = model.read_case(case)
+    words = headers(read_words(case / "dec_a1.hex"))
+    assert [bool(word & FLAG) for word in words] == gen_cases.CHAIN_FLAGS
+    assert [ctu.tag for ctu in ctus] == [(x, y, picture) for picture, positions in gen_cases.CHAIN_PICTURES
+                                          for x, y in positions]
+
+    # After a break the expected words are the CTU's unchained decision.
+    dec = read_words(case / "dec_a1.hex")
+    alone = read_words(case / "dec_unchained_a1.hex")
+    index = read_words(case / "ctu.hex")
+    ends = [((line >> 16) & 0xFFFF, (line >> 32) & 0xFFFF) for line in index[1:]] + [(len(dec), len(alone))]
+    for line, end, chained in zip(index, ends, gen_cases.CHAIN_FLAGS):
+        words = dec[(line >> 16) & 0xFFFF:end[0]]
+        if not chained:
+            assert words == alone[(line >> 32) & 0xFFFF:end[1]]
