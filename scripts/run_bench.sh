@@ -1,36 +1,82 @@
 #!/usr/bin/env bash
 # ==============================================================================
 # run_bench.sh
-# Builds the testbench in Verilator and runs every run
+# Builds the testbench in Verilator and runs a design's runs
 # ==============================================================================
+# run_bench.sh [PATTERN]
 set -u
 
 cd "$(dirname "$0")/.."
 
+DESIGN=${DESIGN:-design.json}
 BUILD_DIR=${BUILD_DIR:-build/bench}
 THREADS=${THREADS:-4}
-PERIOD_NS=${PERIOD_NS:-8.333}
+PATCH=${PATCH:-}
+pattern=${1:-}
 
-RUNS=(
-  "+test=workload +case=workload"
-  "+test=stalls +case=workload +seed=2"
-  "+test=configs +case=configs +seed=3"
-  "+test=edges +case=edges +seed=4"
-  "+test=long +case=long +seed=5"
-  "+test=core_reset +case=configs +seed=6"
-  "+test=ms_reset +case=workload +seed=7"
-  "+test=both_resets +case=edges +seed=8"
-  "+test=backpressure +case=long +seed=9"
-  "+test=directed +case=directed +seed=10"
-  "+test=stalls +case=edges +seed=11"
-)
+# ------------------------------------------------------------------------------
+# Runs, period and files of the design
+# ------------------------------------------------------------------------------
+design_field() {
+  python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+if sys.argv[2] == "runs":
+    print("\n".join(design["bench"]["plusargs"]))
+elif sys.argv[2] == "period":
+    print(design["clocks"][0]["period_ns"])
+elif sys.argv[2] == "bench":
+    print("\n".join(design["bench"]["files"]))
+else:
+    print("\n".join(design["files"]))' "$DESIGN" "$1"
+}
+
+if ! runs_text=$(design_field runs) || ! period=$(design_field period) \
+   || ! bench_files=$(design_field bench) || ! rtl_files=$(design_field rtl); then
+  echo "bench: $DESIGN cannot be read"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+PERIOD_NS=${PERIOD_NS:-$period}
+
+RUNS=()
+while read -r plusargs; do
+  if [ -n "$plusargs" ] && [[ "$plusargs" == *"$pattern"* ]]; then
+    RUNS+=("$plusargs")
+  fi
+done <<< "$runs_text"
+if [ ${#RUNS[@]} -eq 0 ]; then
+  echo "bench: no run of $DESIGN matches '$pattern'"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+mkdir -p "$BUILD_DIR"
+
+# A patch is applied to a copy of the design's RTL, never to the sources.
+if [ -n "$PATCH" ]; then
+  rm -rf "$BUILD_DIR/copy"
+  mkdir -p "$BUILD_DIR/copy"
+  # shellcheck disable=SC2086
+  cp --parents $rtl_files "$BUILD_DIR/copy"
+  if ! patch -s -p1 --no-backup-if-mismatch -d "$BUILD_DIR/copy" < "$PATCH"; then
+    echo "bench: $PATCH does not apply"
+    echo "0 passed, ${#RUNS[@]} failed"
+    exit 1
+  fi
+  rtl_files=$(for file in $rtl_files; do echo "$BUILD_DIR/copy/$file"; done)
+fi
+
+# The kit's SRAM and cell models are those of the A0 file list.
+{
+  printf '%s\n' $bench_files $rtl_files
+  grep '^\$PDK_ROOT' tb/bench.f
+} > "$BUILD_DIR/files.f"
 
 # ------------------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------------------
-mkdir -p "$BUILD_DIR"
 if ! verilator --binary --timing -Wno-fatal -j "$THREADS" \
-      -f tb/bench.f --top partition_engine_tb \
+      -f "$BUILD_DIR/files.f" --top partition_engine_tb \
       --Mdir "$BUILD_DIR/obj" -o partition_engine_tb \
       > "$BUILD_DIR/build.log" 2>&1; then
   tail -30 "$BUILD_DIR/build.log"
@@ -71,7 +117,8 @@ for plusargs in "${RUNS[@]}"; do
   fi
 done
 elapsed_ms=$(( ($(date +%s%N) - start_all) / 1000000 ))
-printf 'bench: %d runs in %d.%01d s\n' "${#RUNS[@]}" $((elapsed_ms / 1000)) $((elapsed_ms % 1000 / 100))
+printf 'bench: %d runs of %s at %s ns in %d.%01d s\n' "${#RUNS[@]}" "$DESIGN" "$PERIOD_NS" \
+  $((elapsed_ms / 1000)) $((elapsed_ms % 1000 / 100))
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
