@@ -82,7 +82,8 @@
       "+test=both_resets +case=edges +seed=8",
       "+test=backpressure +case=long +seed=9",
       "+test=directed +case=directed +seed=10",
-      "+test=stalls +case=edges +seed=11"
+      "+test=stalls +case=edges +seed=11",
+      "+test=directed +case=chain_break +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
