@@ -281,7 +281,7 @@ layouts:
 # Sign-off of the routed base reads the synthesized netlist, the final DEF and
 # the merged GDS, as its configuration names them.
 base-signoff: $(NETLIST) $(FINAL_DEF) $(GDS) $(VIEWS) $(MODELS) $(TIMING) final-checks final-checks-fault \
-              mutant-proofs mutant-proofs-fault
+              mutant-proofs mutant-proofs-fault chain-break chain-break-fault
 	signoff run signoff/partition_engine.toml -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
 
 include tools/checks.mk
@@ -291,6 +291,45 @@ include tools/checks.mk
 # The reference model writes every case folder under tests/cases again.
 cases:
 	python3 model/gen_cases.py --out tests/cases
+
+# ---- Broken chain -----------------------------------------------------------
+
+CHAIN_BREAK_DIR     := $(BUILD_DIR)/chain-break
+CHAIN_BREAK_DESIGNS ?= design.json design_a1.json
+CHAIN_BREAK_FAULTS  := chain_flag_stuck1 chain_no_break chain_no_raster chain_no_picture
+
+.PHONY: chain-break chain-break-fault
+
+# The chain_break case on each design's RTL at its clock. An A1 run must
+# show headers with the chained flag clear, or the case broke no chain.
+chain-break:
+	@for design in $(CHAIN_BREAK_DESIGNS); do \
+	    folder=$(CHAIN_BREAK_DIR)/$$(basename $$design .json); \
+	    rm -f $$folder/*.log; \
+	    DESIGN=$$design BUILD_DIR=$$folder scripts/run_bench.sh case=chain_break || exit 1; \
+	    summary=$$(grep -h '^SUMMARY revision' $$folder/*case=chain_break*.log); \
+	    case "$$summary" in \
+	        "") echo "no header count in the run of $$design"; exit 1 ;; \
+	        *"revision a1: "*" 0 with it clear") echo "$$summary"; \
+	            echo "no header of $$design has the chained flag clear"; exit 1 ;; \
+	    esac; \
+	    echo "$$summary"; done
+
+# Each faulty flag in a copy of the A1 RTL must fail the case on bit 27 of a
+# header after a break.
+chain-break-fault:
+	@mkdir -p $(CHAIN_BREAK_DIR)
+	@for fault in $(CHAIN_BREAK_FAULTS); do \
+	    folder=$(CHAIN_BREAK_DIR)/$$fault; \
+	    rm -f $$folder/*.log; \
+	    if DESIGN=design_a1.json BUILD_DIR=$$folder PATCH=tests/faults/$$fault.patch \
+	        scripts/run_bench.sh case=chain_break > $$folder.log 2>&1; then \
+	        cat $$folder.log; echo "the chain_break case passed the $$fault copy"; exit 1; fi; \
+	    line=$$(grep -h -m 1 'has chained flag 1, the model 0' $$folder/*case=chain_break*.log) \
+	        || { tail -n 20 $$folder.log; echo "the $$fault copy failed, but not on bit 27"; exit 1; }; \
+	    echo "$$fault: $${line#ERROR }"; \
+	done
+	@echo "the chain_break case failed every faulty flag on bit 27 as expected"
 
 # ---- ECO revision -----------------------------------------------------------
 

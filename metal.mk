@@ -202,7 +202,7 @@ a1-all: a1-views a1-gds a1-layers a1-layers-fault a1-spares a1-paths a1-paths-fa
 
 # Each A1 is signed off against the resynthesised A1 RTL and its own A0.
 a1-signoff: $(A1_FINAL_DEF) $(A1_GDS) $(A1_MODELS) $(A1_TIMING) a1-layers a1-layers-fault a1-spares \
-            a1-paths a1-paths-fault a1-clock-report
+            a1-paths a1-paths-fault a1-clock-report chain-break chain-break-fault
 	@test -f $(A1_NETLIST) || { echo "no $(A1_NETLIST): make a1-synth first"; exit 1; }
 	signoff run signoff/partition_engine_a1.toml -D base=$(BUILD_DIR) -D a1=$(A1_DIR) -D a1rtl=$(A1_BUILD_DIR) \
 	    -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
