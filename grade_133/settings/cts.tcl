@@ -51,4 +51,9 @@ set setup_margin          0.20
 
 # ---- Leaf trees ---------------------------------------------------------------
 
+# At 7.5 ns the builder drove the register clusters with twice as many
+# sg13g2_buf_8 as at 8.333 ns, and the clock network drew 13.82 mW, 56.01 mW
+# in all (run record of the grade, run 8). The clusters are driven by
+# sg13g2_buf_2 and _4 only; with no sg13g2_buf_8 anywhere the ms_clk tree
+# came within 0.03 ns of the insertion limit (run 9).
 set tree_leaf_buffer      {sg13g2_buf_2 sg13g2_buf_4}
