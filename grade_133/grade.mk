@@ -72,7 +72,7 @@ grade-133-handoff-pins: grade-133-handoff
 
 # ---- Sign-off ---------------------------------------------------------------
 
-grade-133-signoff: grade-133-checks grade-133-handoff
+grade-133-signoff: grade-133-checks grade-133-handoff chain-break chain-break-fault
 	signoff run signoff/partition_engine_133.toml -D grade=$(GRADE_133_BUILD) -D handoff=$(HANDOFF_DIR) \
 	    -j $(SIGNOFF_JOBS)
 

@@ -11,17 +11,16 @@
 # and motion-line SRAMs, the routed skew was 0.62 and 0.67 ns (run record of
 # the grade, runs 2 and 3). A budget of 0.36 ns gave 0.52 ns (run 5).
 set macro_skew_budget     0.36
-# The merge-cost SRAM, whose reads limit, gets a budget of its own, so that
-# its own clock buffer hangs earlier on the tree than the other SRAMs'.
-set macro_skew_budgets {
-    u_merge_cost    0.36
-}
 
 # The merge-cost SRAM and the registers that capture its reads hang on one
 # tap, so that their clock paths part only below it and the derates of
 # on-chip variation apply to less of them. On the trunk's nearest taps the
 # SRAM and its capture registers shared only the trunk's first two buffers,
 # and sign-off read its reads at -0.011 ns (run record of the grade, run 6).
+# Sharing the tap, that SRAM also takes a skew budget of its own, so that its
+# own clock buffer hangs earlier than the other SRAMs': at 0.42 ns the routed
+# skew stayed at 0.475 ns and its reads went from +0.059 to +0.128 ns
+# (runs 8 and 9).
 set macro_tap_groups      {u_merge_cost}
 set macro_skew_budgets {
     u_merge_cost    0.42
@@ -53,7 +52,7 @@ set setup_margin          0.20
 
 # At 7.5 ns the builder drove the register clusters with twice as many
 # sg13g2_buf_8 as at 8.333 ns, and the clock network drew 13.82 mW, 56.01 mW
-# in all (run record of the grade, run 8). The clusters are driven by
+# in all (run record of the grade, run 9). The clusters are driven by
 # sg13g2_buf_2 and _4 only; with no sg13g2_buf_8 anywhere the ms_clk tree
-# came within 0.03 ns of the insertion limit (run 9).
+# came within 0.03 ns of the insertion limit (run 10).
 set tree_leaf_buffer      {sg13g2_buf_2 sg13g2_buf_4}
