@@ -238,6 +238,8 @@ set span        [expr {$pin_pitch * ([llength $collocated_ports] - 1)}]
 set lowest      [expr {$upper_third * $die_height + $pin_pitch + $span / 2}]
 set highest     [expr {$die_height - $corner_clearance - $span / 2}]
 set pin_centre  [expr {min(max($register_centre, $lowest), $highest)}]
+# A speed grade that drops into another grade's place takes that grade's row.
+if {[info exists collocated_pin_centre]} { set pin_centre $collocated_pin_centre }
 
 set position [expr {$pin_centre - $span / 2}]
 foreach port $collocated_ports {
@@ -295,6 +297,8 @@ puts [format "after the edit on global routes: setup %.3f ns, hold %.3f ns" $edi
 # kept small, so that endpoints far from the change are not padded.
 set eco_setup_margin  0.0
 set eco_hold_margin   0.03
+# Hold below this slack on global routes is repaired; a grade can set it
+if {![info exists eco_global_hold_floor]} { set eco_global_hold_floor 0.0 }
 
 set repaired {}
 if {$edit_setup < 0 || $edit_hold < 0} {
@@ -304,7 +308,7 @@ if {$edit_setup < 0 || $edit_hold < 0} {
     if {$edit_setup < 0} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     }
-    if {[worst_slack min] < 0} {
+    if {[worst_slack min] < $eco_global_hold_floor} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }
     unlock_cells $status
@@ -320,7 +324,7 @@ write_timing $stage_dir/global.rpt "ECO on global routes"
 set setup_slack [worst_slack max]
 set hold_slack  [worst_slack min]
 puts [format "ECO on global routes: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-if {$setup_slack < $route_setup_floor || $hold_slack < $route_hold_floor} {
+if {$setup_slack < $route_setup_floor || $hold_slack < min($route_hold_floor, $eco_global_hold_floor)} {
     error [format "timing on global routes is setup %.3f ns and hold %.3f ns, so detailed routing is not started" \
         $setup_slack $hold_slack]
 }

@@ -8,3 +8,8 @@
 # the outline nor the pins, so that it drops into the same place at the top
 # level.
 set outline_rows         427
+
+# The ECO revision's collocated pins sit where the 120 MHz grade's ECO puts
+# them, centred on that layout's collocated registers, so that both grades'
+# ECO revisions have the same pins.
+set collocated_pin_centre 1418.5

@@ -1,0 +1,162 @@
+133 MHz grade
+=============
+
+1 Runs
+------
+
+The grade is the A1 RTL at a 7.5 ns core clock, built from synthesis to the
+final views in ``build/partition_engine_133`` by ``make grade-133`` in the
+working tree on 2026-12-24 at 8 threads. Every run kept the outline, pins,
+keep-out and macro places of the 120 MHz grade, the spare plan of release
+1.2 and the flow of the 120 MHz grade, with the settings of ``grade_133/``
+over it. Setup and hold are the flow's final timing on extracted parasitics
+(``views/summary.rpt``) unless a sign-off run is named, skew is the clock
+check on the routed layout at the slow corner, and power comes from
+``signoff run --only`` with the power check (workload, typical corner).
+
+The table gives each run and what changed in it.
+
+===  ==========================================================  =========  ========  =======  =========
+Run  Change                                                      Setup, ns  Hold, ns  Skew     Power, mW
+===  ==========================================================  =========  ========  =======  =========
+1    120 MHz settings                                            -0.03 (1)  --        --       --
+2    skew budgets 0.48 ns for merge-cost and motion-line SRAMs,  +0.00      +0.05     0.624    --
+     read-capture registers clocked later (3 cells deep)
+3    budgets 0.44 ns, capture registers 6 cells deep             +0.24      +0.05     0.666    --
+4    one budget of 0.36 ns for every SRAM                        -0.062 (2) --        --       --
+5    capture buffers past the latest register taken out again,   -0.087     +0.04     0.518    --
+     detailed routing from -0.10 ns on global routes
+6    setup repair after the tree to a margin of 0.20 ns          +0.009     +0.04     0.517    --
+     (sign-off: -0.011)
+7    budget 0.40 ns for the merge-cost SRAM                      -0.128 (2) --        --       --
+8    merge-cost SRAM and its capture registers on one tap        +0.059     +0.04     0.475    --
+9    with a budget of 0.42 ns for that SRAM (sign-off: +0.130)   +0.128     +0.04     0.475    56.01
+10   no ``sg13g2_buf_8`` in the trees                            +0.104     +0.02     0.389    --
+11   ``sg13g2_buf_2`` and ``_4`` only at the register clusters   +0.241     +0.03     0.519    54.47
+     (sign-off: +0.234, +0.018)
+===  ==========================================================  =========  ========  =======  =========
+
+(1) After the tree, on placement estimates; run 1 went no further.
+(2) On global routes, under the floor of the time, so detailed routing was
+not started.
+
+Run 11 is the grade's layout. Its ECO revision (``make grade-133-eco``)
+moves the 31 port buffers of the collocated pins and nothing else: 31 of
+55,338 cells disturbed (0.06%), with the clock tree, flops and spares
+unchanged and the netlist proved equal to the A1 RTL. Its collocated pins
+take the row of the 120 MHz grade's ECO (centre 1418.5 um), so that the
+LEF pins of both revisions equal the 120 MHz grade's.
+
+2 Path classes at the first placement
+-------------------------------------
+
+At the first placement of the grade (run 1, ideal clocks, 7.5 ns), 37
+setup endpoints missed, in three classes, all of them SRAM reads
+(``scripts/path_classes.tcl``, which groups endpoints by the units of their
+start and end points):
+
+::
+
+    start class            end class                count    worst
+    u_merge_cost B_DOUT    u_merge_cost.b_rdata        18   -0.238
+    u_merge_cost A_DOUT    u_merge_cost.a_rdata        18   -0.165
+    u_motion_line A_DOUT   u_motion_line.rdata          1   -0.060
+
+No register-to-register path had less than 0.37 ns of slack at 7.5 ns, so
+none has less than 0.833 ns at 8.333 ns. The nearest classes were the CU8
+split selection of ``u_pu_compare`` (entry to ``idx0_q``, +0.372 ns), the
+reads of grid bank 1 (+0.392 ns), the fan-out of
+``u_pu_compare.large_phase`` into the PU comparators' ``u_best`` registers
+(+0.403 ns, 226 endpoints under +0.8 ns) and the decision-queue reads
+(+0.470 ns).
+
+The merge-cost SRAM gives its read data 6.56 ns after the clock at the slow
+corner at a light load (6.93 ns with the late derate on the routed load), and the data then pass the
+enable mux of the capture register (0.12 ns) into a scan flop with a setup
+of 0.32 ns. At 8.333 ns the merge-cost reads had +0.699 ns (release 1.2);
+at 7.5 ns nothing in the path itself can give back the 0.83 ns, so the
+clock had to.
+
+3 What closed each class
+------------------------
+
+**Merge-cost and motion-line reads.** The registers that capture the reads
+are clocked later (``capture_delay_macros``): buffers in front of their
+clock pins, one leaf net at a time, up to the latest register less
+0.05 ns, so that skew does not grow. In run 2 only 30 of the 36 merge-cost
+capture registers were found, because repair had put inverter pairs after
+six read-data pins; run 3 searched six cells deep. Run 5 takes out a buffer
+that would carry its registers past the latest register.
+
+The SRAMs' own clocks were made earlier by the plan of the 120 MHz grade.
+Routed, the SRAM clock pins came out 0.16 to 0.28 ns earlier than the
+tree's placement estimates, against 0.08 ns for the latest register, so
+the budgets of runs 2 and 3 gave a routed skew of 0.62 and 0.67 ns over
+the 0.6 ns limit. One budget of 0.36 ns for every SRAM keeps it at 0.52 ns.
+
+In run 6 sign-off read the merge-cost reads at -0.011 ns. The SRAM hung on
+the tree of tap 8 and its capture registers on taps 6 and 12, so their
+clock paths parted after the trunk's second buffer and the derates of
+on-chip variation took about 0.14 ns of the path. From run 8 the SRAM and
+its 36 capture registers share the SRAM's nearest tap (tap 12), and the
+SRAM hangs only on that tap's tree (``macro_tap_groups``): +0.059 ns. The
+skew then fell to 0.475 ns, which gave room for a budget of 0.42 ns for
+that SRAM alone (run 9, +0.128 ns). Run 7 had tried 0.40 ns without the
+shared tap: the plan took a net of another tap and the reads fell to
+-0.128 ns on global routes.
+
+**Fan-out of u_pu_compare.large_phase.** This control register reaches the
+``u_best`` registers of the PU comparators. Repair after the tree met it with a margin
+of 0.05 ns, but in run 5 it came out at -0.087 ns once extracted, behind a
+chain of small rebuffers and an ``sg13g2_a221oi_1`` with a 0.85 ns slew.
+From run 6 the repair after the tree aims at 0.20 ns; the class then stayed
+above +0.27 ns.
+
+**Clock power.** At 7.5 ns the tree builder drove the register clusters
+with twice as many ``sg13g2_buf_8`` as at 8.333 ns (449 against 218 below
+the taps), and the clock network drew 13.82 mW, 1.9 mW above the 120 MHz
+grade's 11.04 mW scaled to 7.5 ns, which put the block at 56.01 mW over the
+55.5 mW budget (run 9). With no ``sg13g2_buf_8`` in the trees (run 10) the
+``ms_clk`` tree reached 2.672 ns of insertion, 0.03 ns under the limit.
+With ``sg13g2_buf_2`` and ``_4`` at the register clusters only (run 11) the
+clock network drew 12.36 mW and the block 54.47 mW.
+
+4 Final figures
+---------------
+
+The figures of run 11 from the grade's checks (``make grade-133-checks``)
+follow. Sign-off figures of the grade are in the release record.
+
+================================  =============================================
+Check                             Run 11
+================================  =============================================
+Setup, hold (sign-off, slack)     +0.234 ns, +0.018 ns
+Power, clock network              54.47 mW, 12.36 mW
+``clk`` skew, insertion (slow)    0.519 ns, 2.263 ns
+``ms_clk`` skew, insertion        0.125 ns, 1.928 ns
+Hold cells                        1,170 (847 SRAM inputs, 10 scan, 313 data)
+Spares                            78 clusters, 14,688 um2, 1.27%, farthest
+                                  register 179.8 um from a whole cluster
+Standard-cell area                1,157,818 um2
+================================  =============================================
+
+**Hold repair of the ECO revision.** The ECO times its edit on global
+routes, where the estimates put hold into the SRAM inputs up to 0.12 ns
+below the base's extracted hold (``u_decision_queue`` ``A_DIN[4]`` at
+-0.091 ns against +0.033 ns). Its hold repair padded ten unchanged
+endpoints with 133 hold cells, and one of them, placed at the east edge,
+drew a strip-columns read net out to 2.7 mm: setup fell to -0.78 ns
+(``u_strip_columns.rdata[1]`` into ``u_pu_compare.cu16_sad_q``). The grade's
+ECO now repairs hold on global routes only below -0.15 ns and routes from
+there. Extracted, its setup is +0.24 ns and its hold +0.03 ns at the fast
+corner, and no cell is added.
+
+5 Not done
+----------
+
+The grade's SRAM places are those of the 120 MHz grade: no report of this
+record calls for a move. Detailed routing starts from -0.10 ns on global
+routes in this grade (-0.05 ns in the 120 MHz grade), because global-route
+and extracted slack of the limiting reads differed by up to 0.05 ns either
+way in runs 2 to 6. Hold at the fast corner keeps only +0.018 ns at
+sign-off, against +0.045 ns in the 120 MHz grade.
