@@ -14,7 +14,8 @@ grade_133_make = $(MAKE) --no-print-directory DESIGN=design_133.json BUILD_DIR=$
 
 .PHONY: grade-133 grade-133-place grade-133-cts grade-133-route grade-133-eco grade-133-checks \
         grade-133-eco-checks grade-133-classes grade-133-handoff grade-133-handoff-compare \
-        grade-133-handoff-pins grade-133-signoff grade-133-eco-signoff doc-grade-133-pictures
+        grade-133-handoff-pins grade-133-signoff grade-133-eco-signoff doc-grade-133-pictures \
+        grade-133-tree-dump
 
 # ---- Layouts ----------------------------------------------------------------
 
@@ -79,3 +80,24 @@ grade-133-signoff: grade-133-checks grade-133-handoff chain-break chain-break-fa
 grade-133-eco-signoff: grade-133-eco-checks grade-133-handoff
 	signoff run signoff/partition_engine_133_eco.toml -D base=$(GRADE_133_BUILD) -D eco=$(GRADE_133_BUILD)/eco \
 	    -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
+
+# ---- Pictures -----------------------------------------------------------------
+
+# Floorplan of the grade's base and its clk tree by arrival, copied to doc/
+doc-grade-133-pictures: grade-133 flow/floorplan_picture.tcl scripts/clock_tree_dump.tcl scripts/clock_tree_picture.py
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set"; exit 1; }
+	@mkdir -p $(GRADE_133_BUILD)/doc
+	PICTURE_DEF=$(GRADE_133_BUILD)/final/final.def PICTURE_FILE=$(GRADE_133_BUILD)/doc/layout_133.png \
+	    PICTURE_TITLE="partition_engine, 133 MHz grade, base revision" \
+	    $(call run_gui,flow/floorplan_picture.tcl,$(GRADE_133_BUILD)/doc/picture.log)
+	TREE_DB=$(GRADE_133_BUILD)/route/route.odb TREE_VIEWS=$(GRADE_133_BUILD)/views \
+	    TREE_OUT=$(GRADE_133_BUILD)/doc/clock_tree.csv \
+	    $(grade_133_make) --no-print-directory grade-133-tree-dump
+	$(PYTHON_EXE) scripts/clock_tree_picture.py $(GRADE_133_BUILD)/doc/clock_tree.csv \
+	    $(GRADE_133_BUILD)/doc/clock_tree_133.png --title "partition_engine, clk tree, 133 MHz grade, base revision"
+	@test -s $(GRADE_133_BUILD)/doc/layout_133.png || { echo "the layout picture was not written"; exit 1; }
+	cp $(GRADE_133_BUILD)/doc/layout_133.png $(GRADE_133_BUILD)/doc/clock_tree_133.png doc/
+
+# The tree dump reads the grade's constraints, so it runs in the grade's make.
+grade-133-tree-dump:
+	$(call run_layout,scripts/clock_tree_dump.tcl,$(TREE_OUT:.csv=.log))
