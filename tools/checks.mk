@@ -191,7 +191,7 @@ signoff-function-a1:
 	signoff run signoff/partition_engine_a1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD_DIR)/signoff/function-a1
 
 CI_STEPS := model-tests signoff-function signoff-function-a1 chain-break chain-break-fault \
-            place check-floorplan check-floorplan-fault \
+            place check-floorplan check-floorplan-fault grade-133-ci \
             equiv equiv-place early scan-sim scan-sim-fault xcheck xcheck-fault cells \
             clock-report clock-report-fault macro-clock macro-clock-fault hold-cells \
             spares spares-fault a1-layers a1-layers-fault a1-spares a1-paths a1-paths-fault \
