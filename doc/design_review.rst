@@ -149,3 +149,29 @@ R5-3   The release runs' DRC ran 590 rules and   low       The 272 rules that di
                                                            cells; many apply here, and the ordinary
                                                            runs of the same GDS ran them clean
 =====  ========================================  ========  ==========================================  ==========================================
+
+7 Sixth reading
+===============
+
+The findings of the reading of release 1.2 are listed below.
+
+=====  ========================================  ========  ==========================================  ==========================================
+Item   Finding                                   Severity  Fix                                         Cover
+=====  ========================================  ========  ==========================================  ==========================================
+R6-1   A1's chained flag was tested only at its  medium    A case made by the model in which the       ``tests/cases/chain_break``; run 12 of
+       two easy values: every CTU of the cases             chain breaks four times without a reset     every design file's bench;
+       was chained, so a flag wrong only when              (a CTU missing inside a row and at a row    ``make chain-break`` on A0, A1 and the
+       the chain breaks mid-stream passed                  end, a new picture inside a row and at a    133 MHz grade, and ``make
+                                                           row start); the CTUs after each break are   chain-break-fault``, which four faulty
+                                                           expected unchained, with bit 27 at 0        flags must fail on bit 27; testbench
+                                                                                                       notes, section 12.3
+R6-2   The release commit of 1.2 was older than  low       The release commit of 1.3 is the last       Run record of release 1.3, which quotes
+       the proofs and the pending rows' wording,           commit that changes an input of the         each pending row as the report printed it
+       so the release runs printed an earlier              release runs; only documents follow it
+       wording
+R6-3   The A1 pictures' key showed Metal4 and    low       Shapes that differ from A0 are drawn in     ``make doc-a1-pictures``, which passes the
+       Via3 on changed nets, which A1 does not             full colour, kept shapes faint, and the     A1 masks; ``make a1-picture-fault``
+       change                                              key lists the changed layers apart; the
+                                                           picture script fails on a changed shape
+                                                           outside the revision's masks
+=====  ========================================  ========  ==========================================  ==========================================

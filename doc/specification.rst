@@ -334,6 +334,76 @@ that met. A hold cell is an instance that hold repair inserted (named
 cells: SRAM inputs, scan data inputs, or other register and output pins
 (``make hold-cells``).
 
+6.2 Clock plan of the 133 MHz grade
+-----------------------------------
+
+The 133 MHz grade runs ``clk`` at 7.5 ns with the same uncertainties,
+derates, modes and ``ms_clk``, and is built from the A1 RTL. Its trunk,
+taps and tap balance are those of section 6.1. The merge-cost reads set
+the plan: the SRAM gives its read data 6.93 ns after its clock at the slow
+corner (late derate included), and the enable mux in front of the capture
+register (0.12 ns), its setup (0.32 ns) and the uncertainty (0.25 ns) take
+the path to 7.62 ns, so the SRAM must be clocked at least 0.12 ns before
+its capture registers, and further by what on-chip variation takes on the
+clock paths below their common point. The motion-line reads are 0.2 ns
+shorter.
+
+The plan differs from section 6.1 in four points.
+
+1. The skew budget of every SRAM is 0.36 ns, and 0.42 ns for the
+   merge-cost SRAM. Routed, the SRAM clock pins come 0.16 to 0.28 ns
+   earlier than the placement estimates on which the plan is made, against
+   0.08 ns for the latest register, so the budgets of 0.40 to 0.48 ns
+   tried first gave 0.62 to 0.67 ns of routed skew.
+2. The merge-cost SRAM and the 36 registers that capture its reads are
+   placed on the SRAM's nearest tap (tap 12), and the SRAM hangs only on
+   that tap's tree, through its own ``sg13g2_buf_8``. Their clock paths
+   part below the tap, so the derates of on-chip variation apply to about
+   0.8 ns less of each than when they parted after the trunk's second
+   buffer.
+3. The registers that capture the merge-cost and motion-line reads are
+   clocked later, by ``sg13g2_buf_2`` in front of their clock pins, one
+   leaf net at a time, up to the latest register less 0.05 ns at the slow
+   corner on placement estimates. A buffer that would take them past the
+   latest register is not kept, so skew does not grow.
+4. The register clusters are driven by ``sg13g2_buf_2`` and ``_4`` only.
+   At 7.5 ns the builder otherwise took twice as many ``sg13g2_buf_8``
+   there as at 8.333 ns, and the clock network drew 13.8 mW.
+
+The chosen arrivals and the slack on both sides are given below for the
+base revision of the grade, on its extracted parasitics (``make
+grade-133-checks``, which runs ``make macro-clock`` on the grade). Offset is
+the registers' mean less the SRAM's arrival. The routed spread of all
+``clk`` sinks, the SRAMs' pins with their offsets included, is 0.52 ns at
+the slow corner, with an insertion delay of 2.26 ns.
+
+====================  ======  =======  =========  ======  ========  =======  =========  ========
+SRAM                  Corner  Arrival  Registers  Offset  Setup in  Hold in  Setup out  Hold out
+====================  ======  =======  =========  ======  ========  =======  =========  ========
+``u_decision_queue``  slow    1.862    2.113      0.251   5.720     0.260    0.650      4.910
+``u_decision_queue``  fast    0.767    0.880      0.113   6.610     0.070    4.870      1.740
+``u_grid_bank0``      slow    1.815    2.095      0.280   4.640     0.240    1.180      4.880
+``u_grid_bank0``      fast    0.753    0.863      0.110   6.210     0.100    5.060      1.740
+``u_grid_bank1``      slow    1.874    2.063      0.189   4.780     0.340    0.810      4.970
+``u_grid_bank1``      fast    0.779    0.847      0.068   6.320     0.090    4.900      1.780
+``u_grid_bank2``      slow    1.823    2.092      0.268   4.670     0.360    0.960      4.890
+``u_grid_bank2``      fast    0.757    0.863      0.106   6.230     0.100    4.980      1.750
+``u_grid_bank3``      slow    1.881    2.064      0.183   4.790     0.280    0.730      4.950
+``u_grid_bank3``      fast    0.781    0.848      0.067   6.320     0.080    4.870      1.770
+``u_merge_cost``      slow    1.743    2.160      0.416   4.770     0.300    0.290      5.890
+``u_merge_cost``      fast    0.728    0.890      0.162   6.270     0.070    4.710      2.130
+``u_motion_line``     slow    1.852    2.150      0.298   5.610     0.250    0.240      5.740
+``u_motion_line``     fast    0.774    0.873      0.099   6.590     0.030    4.650      2.100
+``u_strip_columns``   slow    1.790    2.103      0.313   4.300     0.230    1.090      4.810
+``u_strip_columns``   fast    0.744    0.870      0.126   6.160     0.080    5.020      1.730
+``u_strip_rows``      slow    1.798    2.063      0.265   4.980     0.330    0.820      4.800
+``u_strip_rows``      fast    0.743    0.863      0.119   6.380     0.130    4.930      1.710
+====================  ======  =======  =========  ======  ========  =======  =========  ========
+
+Every SRAM keeps more than 4.3 ns of setup slack on its inputs at the slow
+corner and 1.7 ns of hold slack on its read data at the fast corner, so
+both sides leave room for a later change of the plan.
+
 7 Floorplan
 ===========
 

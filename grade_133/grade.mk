@@ -15,7 +15,7 @@ grade_133_make = $(MAKE) --no-print-directory DESIGN=design_133.json BUILD_DIR=$
 .PHONY: grade-133 grade-133-place grade-133-cts grade-133-route grade-133-eco grade-133-checks \
         grade-133-eco-checks grade-133-classes grade-133-handoff grade-133-handoff-compare \
         grade-133-handoff-pins grade-133-signoff grade-133-eco-signoff doc-grade-133-pictures \
-        grade-133-tree-dump
+        grade-133-tree-dump grade-133-ci
 
 # ---- Layouts ----------------------------------------------------------------
 
@@ -46,6 +46,10 @@ grade-133-checks: grade-133
 grade-133-eco-checks: grade-133-eco
 	$(grade_133_make) eco-check eco-check-fault eco-equiv eco-final-checks eco-final-checks-fault \
 	    eco-spares eco-hold-cells
+
+# The grade through placement, with the floorplan check and its fault
+grade-133-ci:
+	$(grade_133_make) place check-floorplan check-floorplan-fault
 
 # Setup endpoints of the routed base under 0.3 ns of slack, by path class
 grade-133-classes: grade-133
