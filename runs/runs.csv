@@ -36,3 +36,14 @@ release_1_2 base A1,2026-12-24,926b50c (A1 stage of e4255eb),sign-off,0.699,3.93
 release_1_2 eco A1,2026-12-24,926b50c (A1 stage of e4255eb),sign-off,0.699,3.93,0.00,0.045,0,0,1155922,"partition_engine_eco_a1: SIGNOFF OPEN, 30 passed, open: mutants; frozen 15 of 15, 0 cells changed, 13 nets rerouted"
 release_1_2 clean build,2026-12-24,0c6edb3 (clean clone; empty build folder),sign-off,0.699,3.93,0.00,0.045,0,0,1155922,"make -j2 signoff: four ordinary runs SIGNOFF OPEN (open: mutants), record and rebuilt passed in each; 7,067 s"
 release_1_2 release runs,2026-12-24,0c6edb3 (same build),release sign-off,0.699,3.93,0.00,0.045,0,0,1155922,"four --release runs SIGNOFF FAIL (failed: mutants, 25 of 30), 1,564 to 1,641 s; extra DRC rules left out by the command (590 of 862)"
+grade_133 run 1,2026-12-24,working tree before 8c91a3d (120 MHz settings at 7.5 ns),cts,-0.03,,,,,,,"placement with ideal clocks: 37 endpoints miss in 3 classes, all SRAM reads (merge-cost B -0.238, A -0.165, motion-line -0.060); no register-to-register path under +0.37 ns"
+grade_133 run 2,2026-12-24,working tree before 8c91a3d,final views,0.00,,,0.05,0,,,"budgets 0.48 ns for merge-cost and motion-line SRAMs, capture registers 3 cells deep: routed clk skew 0.624 ns over 0.6"
+grade_133 run 3,2026-12-24,working tree before 8c91a3d,final views,0.24,,,0.05,0,,,"budgets 0.44 ns, capture search 6 cells deep: skew 0.666 ns"
+grade_133 run 4,2026-12-24,working tree before 8c91a3d,global route,-0.062,,,,0,,,"one budget of 0.36 ns: under the -0.05 ns floor on global routes, not routed"
+grade_133 run 5,2026-12-24,working tree before 8c91a3d,final views,-0.087,,,0.04,0,,,"capture buffers past the latest register taken out, floor -0.10 ns: large_phase fan-out -0.087 ns, skew 0.518 ns"
+grade_133 run 6,2026-12-24,8c91a3d,final views,0.009,3.61,,0.04,0,,,"setup repair margin 0.20 ns after the tree; sign-off --only slack: -0.011 ns on merge-cost reads"
+grade_133 run 7,2026-12-24,working tree after 8c91a3d,global route,-0.128,,,,0,,,"merge-cost budget 0.40 ns without a shared tap: not routed"
+grade_133 run 8,2026-12-24,working tree before df3e813,final views,0.059,3.52,,0.04,0,,,"merge-cost SRAM and its 36 capture registers on tap 12: skew 0.475 ns"
+grade_133 run 9,2026-12-24,df3e813,final views,0.128,3.62,,0.04,0,,,"merge-cost budget 0.42 ns; sign-off --only: setup +0.130, power 56.01 mW, clock 13.82 mW over the 55.5 mW budget"
+grade_133 run 10,2026-12-24,working tree before a02086e,final views,0.104,3.50,,0.02,0,,,"no sg13g2_buf_8 in the trees: ms_clk insertion 2.672 ns against 2.7"
+grade_133 run 11,2026-12-24,a02086e,final views,0.241,3.58,,0.03,0,,,"register clusters on sg13g2_buf_2 and _4: sign-off --only setup +0.234, hold +0.018, 54.47 mW, clock 12.36 mW"

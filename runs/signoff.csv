@@ -58,3 +58,32 @@ partition_engine_eco_a1,setup_slack_ns,0.698589
 partition_engine_eco_a1,synth_cells,40144
 partition_engine_eco_a1,timed_endpoints,49911
 partition_engine_eco_a1,wire_length_um,3.81545e+06
+partition_engine_133,bench_cycles_per_ctu,292
+partition_engine_133,cell_area_um2,1.15782e+06
+partition_engine_133,core_area_um2,3.66611e+06
+partition_engine_133,die_area_um2,3.75062e+06
+partition_engine_133,excepted_endpoints,692
+partition_engine_133,exceptions,18
+partition_engine_133,hold_slack_ns,0.018087
+partition_engine_133,max_delays_ns,57.5
+partition_engine_133,period_ns,7.5
+partition_engine_133,power_mw,54.473
+partition_engine_133,setup_slack_ns,0.234285
+partition_engine_133,synth_cells,40396
+partition_engine_133,timed_endpoints,49923
+partition_engine_133,wire_length_um,3.89683e+06
+partition_engine_133_eco,bench_cycles_per_ctu,292
+partition_engine_133_eco,cell_area_um2,1.15782e+06
+partition_engine_133_eco,core_area_um2,3.66611e+06
+partition_engine_133_eco,die_area_um2,3.75062e+06
+partition_engine_133_eco,disturbed_share,0.000560285
+partition_engine_133_eco,excepted_endpoints,692
+partition_engine_133_eco,exceptions,18
+partition_engine_133_eco,hold_slack_ns,0.017995
+partition_engine_133_eco,max_delays_ns,57.5
+partition_engine_133_eco,period_ns,7.5
+partition_engine_133_eco,power_mw,54.4722
+partition_engine_133_eco,setup_slack_ns,0.22845
+partition_engine_133_eco,synth_cells,40396
+partition_engine_133_eco,timed_endpoints,49923
+partition_engine_133_eco,wire_length_um,3.89392e+06
