@@ -23,6 +23,15 @@ the base revision, then the ECO on the routed base, and then each A1 on its
 routed A0.
 The variable ``HANDOFF_DIR`` moves the output folder.
 
+The 133 MHz grade, whose ``clk`` runs at 7.5 ns, is built from A1's RTL
+and takes the same place at the top level: its outline, keep-out, pins,
+abstract obstructions, power pins and macro places are those of the
+120 MHz grade, and the LEF pins of each of its revisions equal those of the
+same revision at 120 MHz. ``make handoff`` also gathers its views in
+``build/handoff/grade_133/base`` and ``build/handoff/grade_133/eco``. Its
+Liberty views carry the 7.5 ns grade's arcs and its SDC the 7.5 ns clock;
+the top level picks one grade's views for all of the block's files.
+
 Each revision folder holds the files listed below. The corners are slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The fast
 views take the kit's SRAM views at -55 C, which is the only fast SRAM
