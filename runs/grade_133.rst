@@ -124,32 +124,40 @@ clock network drew 12.36 mW and the block 54.47 mW.
 4 Final figures
 ---------------
 
-The figures of run 11 from the grade's checks (``make grade-133-checks``)
-follow. Sign-off figures of the grade are in the release record.
+The whole sign-off runs of run 11's layout (``partition_engine_133`` and
+``partition_engine_133_eco``, in the working tree at the release commit
+bbc3a9d) passed every check but the open mutation check and the record
+check, which had no row for the grade yet; their figures were then
+recorded. Their worst paths follow (``scripts/worst_paths.py``), the same
+in both revisions to 5 ps.
+
+::
+
+    clk setup, slow   +0.234  u_motion_line (SRAM) -> u_motion_line.rdata[30]
+                              read 6.739 ns of a 6.908 ns data path
+    clk setup, slow   +0.29   u_merge_cost reads (make macro-clock)
+    clk hold, fast    +0.018  u_merge.u_neighbour.motion_line_we -> u_motion_line
+    ms_clk setup      +3.561  cmd_data[32] -> u_front_end.u_framer.cmd_data_q[32]
+    ms_clk hold       +0.102  sad_data[102] -> u_front_end.u_framer.sad_data_q[102]
+
+With the merge-cost reads closed, the motion-line reads limit the grade,
+still through the late clock of their capture registers and the SRAM's
+own arrival. The other figures follow, from sign-off and from the grade's
+checks (``make grade-133-checks``).
 
 ================================  =============================================
-Check                             Run 11
+Figure                            Run 11
 ================================  =============================================
-Setup, hold (sign-off, slack)     +0.234 ns, +0.018 ns
+Setup, hold (sign-off)            +0.234 ns, +0.018 ns (ECO +0.228, +0.018)
 Power, clock network              54.47 mW, 12.36 mW
 ``clk`` skew, insertion (slow)    0.519 ns, 2.263 ns
 ``ms_clk`` skew, insertion        0.125 ns, 1.928 ns
 Hold cells                        1,170 (847 SRAM inputs, 10 scan, 313 data)
 Spares                            78 clusters, 14,688 um2, 1.27%, farthest
                                   register 179.8 um from a whole cluster
-Standard-cell area                1,157,818 um2
+Cell area (sign-off)              1,157,818 um2
+IR drop                           0.079% (0.95 mV)
 ================================  =============================================
-
-**Hold repair of the ECO revision.** The ECO times its edit on global
-routes, where the estimates put hold into the SRAM inputs up to 0.12 ns
-below the base's extracted hold (``u_decision_queue`` ``A_DIN[4]`` at
--0.091 ns against +0.033 ns). Its hold repair padded ten unchanged
-endpoints with 133 hold cells, and one of them, placed at the east edge,
-drew a strip-columns read net out to 2.7 mm: setup fell to -0.78 ns
-(``u_strip_columns.rdata[1]`` into ``u_pu_compare.cu16_sad_q``). The grade's
-ECO now repairs hold on global routes only below -0.15 ns and routes from
-there. Extracted, its setup is +0.24 ns and its hold +0.03 ns at the fast
-corner, and no cell is added.
 
 5 Not done
 ----------
