@@ -166,9 +166,9 @@ R6-1   A1's chained flag was tested only at its  medium    A case made by the mo
                                                            expected unchained, with bit 27 at 0        flags must fail on bit 27; testbench
                                                                                                        notes, section 12.3
 R6-2   The release commit of 1.2 was older than  low       The release commit of 1.3 is the last       Run record of release 1.3, which quotes
-       the proofs and the pending rows' wording,           commit that changes an input of the         each pending row as the report printed it
-       so the release runs printed an earlier              release runs; only documents follow it
-       wording
+       the proofs and the pending rows'                    commit that changes an input of the         each pending row as the report printed it
+       wording, so the release runs printed an             release runs; only documents follow it
+       earlier wording
 R6-3   The A1 pictures' key showed Metal4 and    low       Shapes that differ from A0 are drawn in     ``make doc-a1-pictures``, which passes the
        Via3 on changed nets, which A1 does not             full colour, kept shapes faint, and the     A1 masks; ``make a1-picture-fault``
        change                                              key lists the changed layers apart; the

@@ -16,29 +16,29 @@ check on the routed layout at the slow corner, and power comes from
 
 The table gives each run and what changed in it.
 
-===  ==========================================================  =========  ========  =======  =========
-Run  Change                                                      Setup, ns  Hold, ns  Skew     Power, mW
-===  ==========================================================  =========  ========  =======  =========
-1    120 MHz settings                                            -0.03 (1)  --        --       --
-2    skew budgets 0.48 ns for merge-cost and motion-line SRAMs,  +0.00      +0.05     0.624    --
+===  ==========================================================  ==========  ========  =======  =========
+Run  Change                                                      Setup, ns   Hold, ns  Skew     Power, mW
+===  ==========================================================  ==========  ========  =======  =========
+1    120 MHz settings                                            -0.03 (1)   --        --       --
+2    skew budgets 0.48 ns for merge-cost and motion-line SRAMs,  +0.00       +0.05     0.624    --
      read-capture registers clocked later (3 cells deep)
-3    budgets 0.44 ns, capture registers 6 cells deep             +0.24      +0.05     0.666    --
-4    one budget of 0.36 ns for every SRAM                        -0.062 (2) --        --       --
-5    capture buffers past the latest register taken out again,   -0.087     +0.04     0.518    --
+3    budgets 0.44 ns, capture registers 6 cells deep             +0.24       +0.05     0.666    --
+4    one budget of 0.36 ns for every SRAM                        -0.062 (2)  --        --       --
+5    capture buffers past the latest register taken out again,   -0.087      +0.04     0.518    --
      detailed routing from -0.10 ns on global routes
-6    setup repair after the tree to a margin of 0.20 ns          +0.009     +0.04     0.517    --
+6    setup repair after the tree to a margin of 0.20 ns          +0.009      +0.04     0.517    --
      (sign-off: -0.011)
-7    budget 0.40 ns for the merge-cost SRAM                      -0.128 (2) --        --       --
-8    merge-cost SRAM and its capture registers on one tap        +0.059     +0.04     0.475    --
-9    with a budget of 0.42 ns for that SRAM (sign-off: +0.130)   +0.128     +0.04     0.475    56.01
-10   no ``sg13g2_buf_8`` in the trees                            +0.104     +0.02     0.389    --
-11   ``sg13g2_buf_2`` and ``_4`` only at the register clusters   +0.241     +0.03     0.519    54.47
+7    budget 0.40 ns for the merge-cost SRAM                      -0.128 (2)  --        --       --
+8    merge-cost SRAM and its capture registers on one tap        +0.059      +0.04     0.475    --
+9    with a budget of 0.42 ns for that SRAM (sign-off: +0.130)   +0.128      +0.04     0.475    56.01
+10   no ``sg13g2_buf_8`` in the trees                            +0.104      +0.02     0.389    --
+11   ``sg13g2_buf_2`` and ``_4`` only at the register clusters   +0.241      +0.03     0.519    54.47
      (sign-off: +0.234, +0.018)
-===  ==========================================================  =========  ========  =======  =========
+===  ==========================================================  ==========  ========  =======  =========
 
-(1) After the tree, on placement estimates; run 1 went no further.
-(2) On global routes, under the floor of the time, so detailed routing was
-not started.
+Notes: (1) after the tree, on placement estimates, and run 1 went no
+further; (2) on global routes, under the floor of the time, so detailed
+routing was not started.
 
 Run 11 is the grade's layout. Its ECO revision (``make grade-133-eco``)
 moves the 31 port buffers of the collocated pins and nothing else: 31 of
