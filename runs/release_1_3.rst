@@ -54,16 +54,16 @@ open item, so each release run fails on the mutation check alone.
 =======================================  ==========  ===========================================
 Run                                      Time        Verdict
 =======================================  ==========  ===========================================
-``partition_engine``                     --          not finished when this record was written
-``partition_engine_eco``                 --          not finished when this record was written
-``partition_engine_a1``                  --          not finished when this record was written
+``partition_engine``                     --          SIGNOFF OPEN, 31 passed; open: mutants
+``partition_engine_eco``                 --          SIGNOFF OPEN, 32 passed; open: mutants
+``partition_engine_a1``                  --          SIGNOFF OPEN, 32 passed; open: mutants
 ``partition_engine_eco_a1``              --          SIGNOFF OPEN, 32 passed; open: mutants
 ``partition_engine_133``                 --          SIGNOFF OPEN, 31 passed; open: mutants
 ``partition_engine_133_eco``             --          SIGNOFF OPEN, 32 passed; open: mutants
-``release-partition_engine``             --          not finished when this record was written
-``release-partition_engine_eco``         --          not finished when this record was written
-``release-partition_engine_a1``          --          not finished when this record was written
-``release-partition_engine_eco_a1``      --          not finished when this record was written
+``release-partition_engine``             1,967 s     SIGNOFF FAIL, 31 passed; failed: mutants
+``release-partition_engine_eco``         1,934 s     SIGNOFF FAIL, 32 passed; failed: mutants
+``release-partition_engine_a1``          1,905 s     SIGNOFF FAIL, 32 passed; failed: mutants
+``release-partition_engine_eco_a1``      2,140 s     SIGNOFF FAIL, 32 passed; failed: mutants
 ``release-partition_engine_133``         2,121 s     SIGNOFF FAIL, 31 passed; failed: mutants
 ``release-partition_engine_133_eco``     2,092 s     SIGNOFF FAIL, 32 passed; failed: mutants
 =======================================  ==========  ===========================================
