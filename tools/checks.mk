@@ -97,7 +97,7 @@ scan-sim-final-fault: $(ROUTE_DB)
 # ---- Reset from power-up ----------------------------------------------------
 
 KIT_DIR             := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_MACROS         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
+SRAM_MACROS         := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["macros"]))' 2>/dev/null)
 KIT_MODELS          := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(macro).v) \
                        $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                        $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -114,7 +114,7 @@ run_xcheck = mkdir -p $(1) \
 # that the result depends on the logic alone, not on delays or timing checks.
 netlist_options = -nospecify
 
-no_macros = $(if $(SRAM_MACROS),,$(error design.json names no SRAM macros))
+no_macros = $(if $(SRAM_MACROS),,$(error $(DESIGN) names no SRAM macros))
 
 xcheck: $(RTL_FILES) scripts/xcheck_tb.sv
 	$(no_macros)

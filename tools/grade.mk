@@ -21,6 +21,13 @@ run_synthesis = $(call synth_script,tools/synth.tcl) > $(1) 2>&1 || { tail -n 20
 run_layout = GRADE_DIR=$(GRADE_DIR) GRADE_SCRIPT=$(1) $(layout_session) flow/grade.tcl > $(2) 2>&1 \
     || { tail -n 20 $(2); exit 1; }
 
+# Pictures read the grade's macro views too.
+run_view = GRADE_DIR=$(GRADE_DIR) GRADE_SCRIPT=$(1) $(view_session) flow/grade.tcl > $(2) 2>&1 \
+    || { tail -n 20 $(2); exit 1; }
+
+run_gui = GRADE_DIR=$(GRADE_DIR) GRADE_SCRIPT=$(1) $(gui_session) flow/grade.tcl > $(2) 2>&1 < /dev/null \
+    || { tail -n 20 $(2); exit 1; }
+
 else
 
 synth_script = $(SYNTH_TOOL) $(1)
