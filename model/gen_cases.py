@@ -597,8 +597,15 @@ def breaks_change_decisions(results):
     return breaks == 4
 
 
+# Seed of the chain_break case for each candidate count. At 20 candidates the
+# 12-candidate seed gave a break that did not change the next CTU's decision,
+# so the first later seed whose breaks all do is taken (found by trying
+# 0xC4A2 up; 0xC4A3 to 0xC4A6 lost that property).
+CHAIN_BREAK_SEEDS = {12: 0xC4A2, 20: 0xC4A7}
+
+
 def case_chain_break(n):
-    rng = random.Random(0xC4A2)
+    rng = random.Random(CHAIN_BREAK_SEEDS.get(n, 0xC4A2))
     stream = CaseStream(rng, n)
     stream.checks = [(30, [("chain broken by skipped CTUs and picture changes", chain_flags_as_planned),
                            ("the first CTU after each break decides otherwise with neighbours",

@@ -92,7 +92,7 @@ passed=0
 failed=0
 start_all=$(date +%s%N)
 for plusargs in "${RUNS[@]}"; do
-  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g; s#/#_#g')
   log="$BUILD_DIR/$name.log"
   start=$(date +%s%N)
   # shellcheck disable=SC2086

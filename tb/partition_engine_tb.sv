@@ -65,6 +65,9 @@ module partition_engine_tb;
   // ---------------------------------------------------------------------------
   string test_name = "workload";
   string case_name = "workload";
+  // Folder of the case folders: the 12-candidate block's by default, the
+  // 20-candidate derivative's with +cases=tests/cases_c20
+  string cases_dir = "tests/cases";
   string revision  = "a0";
   int    seed      = 1;
   real   clk_ns    = 8.333;
@@ -1027,7 +1030,7 @@ module partition_engine_tb;
     logic [63:0] current;
     int header_index, first;
 
-    dir = {"tests/cases/", case_name, "/"};
+    dir = {cases_dir, "/", case_name, "/"};
     $readmemh({dir, "len.hex"}, len_mem);
     sad_lines       = int'(len_mem[0]);
     cmd_lines       = int'(len_mem[1]);
@@ -1134,6 +1137,7 @@ module partition_engine_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("revision=%s", revision));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_ns));
