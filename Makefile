@@ -168,6 +168,16 @@ $(PLACE_DIR)/place.png: $(PLACE_DB)
 $(ROUTE_DIR)/route.png: $(ROUTE_DB)
 	PICTURE_DEF=$(ROUTE_DEF) PICTURE_FILE=$@ $(call run_view,flow/picture.tcl,$(ROUTE_DIR)/picture.log)
 
+# Cells of each top-level unit, from a synthesis that keeps the units as
+# modules; the flow's netlist is flat
+synth-units: $(SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(BUILD_DIR)/units
+	@printf '%s\n' $(RTL_FILES) > $(BUILD_DIR)/units/files.f
+	SYNTH_OUTPUT_DIR=$(BUILD_DIR)/units SYNTH_FILE_LIST=$(BUILD_DIR)/units/files.f \
+	    $(call synth_script,tools/synth_units.tcl) > $(BUILD_DIR)/units/synth.log 2>&1 \
+	    || { tail -n 20 $(BUILD_DIR)/units/synth.log; exit 1; }
+	@python3 scripts/unit_cells.py $(BUILD_DIR)/units/unit_cells.rpt
+
 # ---- Checks -----------------------------------------------------------------
 
 FINAL_DB := $(FINAL_DIR)/final.odb
@@ -559,7 +569,7 @@ mutant-proofs-fault:
 
 # ---- Clock plan and hold cells ------------------------------------------------
 
-.PHONY: macro-clock macro-clock-fault path-classes hold-cells eco-hold-cells doc-clock-picture mutant-probes
+.PHONY: macro-clock macro-clock-fault place-classes path-classes hold-cells eco-hold-cells doc-clock-picture mutant-probes
 
 # $(call macro_clock,DB,VIEWS_DIR,SDC,REPORT)
 macro_clock = MACRO_DB=$(1) MACRO_VIEWS=$(2) MACRO_SDC=$(3) \
@@ -583,6 +593,14 @@ macro-clock-fault: $(VIEWS)
 	@echo "the SRAM clock report failed the 3 ns core period as expected"
 
 # Setup endpoints of the routed base under 0.3 ns of slack, by path class
+# The same classes on the placed design, with ideal clocks and placement
+# estimates, under 5% of the core period
+place-classes: $(PLACE_DB)
+	@mkdir -p $(CHECK_DIR)
+	CLASS_DB=$(PLACE_DB) CLASS_LIMIT=0.42 CLASS_REPORT=$(CHECK_DIR)/place_classes.rpt \
+	    $(call run_layout,scripts/path_classes.tcl,$(CHECK_DIR)/place_classes.log)
+	@cat $(CHECK_DIR)/place_classes.rpt
+
 path-classes: $(VIEWS)
 	@mkdir -p $(CHECK_DIR)
 	CLASS_DB=$(ROUTE_DB) CLASS_SPEF_SLOW=$(VIEWS_DIR)/partition_engine_slow.spef CLASS_LIMIT=0.3 \
@@ -655,6 +673,7 @@ spares-fault: $(FINAL_DB) $(SPARE_CHECK_INPUTS) tests/cases/spare_damage.tcl
 include metal.mk
 include handoff.mk
 include grade_133/grade.mk
+include derivative_c20/derivative.mk
 
 # ---- Spare picture ----------------------------------------------------------
 

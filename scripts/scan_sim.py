@@ -5,6 +5,7 @@
 #------------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -47,7 +48,12 @@ def stitch_report(path):
 # ---- Cell models ------------------------------------------------------------
 
 def library_files():
-    script = "source flow/settings/common.tcl; puts $slow_lib; puts [join $sram_slow_lib \\n]"
+    script = "source flow/settings/common.tcl; "
+    # A variant's own settings (GRADE_DIR) name its macros.
+    own = Path(os.environ.get("GRADE_DIR", "")) / "settings/common.tcl"
+    if os.environ.get("GRADE_DIR") and (ROOT / own).is_file():
+        script += f"source {own}; "
+    script += "puts $slow_lib; puts [join $sram_slow_lib \\n]"
     result = subprocess.run(["tclsh"], input=script, text=True, cwd=ROOT, capture_output=True)
     if result.returncode != 0:
         fail(f"the library settings could not be read: {result.stderr.strip()}")

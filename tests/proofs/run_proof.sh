@@ -19,10 +19,27 @@ rm -rf "$work"
 mkdir -p "$work/gold" "$work/gate"
 cp -r rtl "$work/gold/"
 cp -r rtl "$work/gate/"
+
+# Another design's file set (PROOF_DESIGN) takes the place of rtl/, flat, so
+# that its own copies of a file stand in for the block's.
+if [ -n "${PROOF_DESIGN:-}" ]; then
+    files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$PROOF_DESIGN")
+    for side in gold gate; do
+        rm -rf "$work/$side/rtl"
+        mkdir -p "$work/$side/rtl"
+        # shellcheck disable=SC2086
+        cp $files "$work/$side/rtl/"
+    done
+fi
 if [ "$patch" != none ]; then
     patch -s -p1 -d "$work/gate" < "$patch"
 fi
 cp -r tests/proofs/models tests/proofs/*.tcl "tests/proofs/$name.sby" "$work/"
+
+# A unit proof at another candidate count (PROOF_CANDIDATES)
+if [ -n "${PROOF_CANDIDATES:-}" ]; then
+    sed -i "s/CANDIDATES 12}/CANDIDATES $PROOF_CANDIDATES}/" "$work/$name.sby"
+fi
 for property in $(sed -n 's/^set unit_property *//p' "tests/proofs/$name.sby"); do
     cp "tests/proofs/$property" "$work/"
 done

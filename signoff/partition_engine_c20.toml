@@ -1,0 +1,153 @@
+# ------------------------------------------------------------------------------
+# partition_engine_c20.toml -- sign-off configuration of the 20-candidate
+# derivative: A1's function with CANDIDATES = 20, one revision at 120 MHz on
+# its own outline
+# ------------------------------------------------------------------------------
+
+include = "signoff/partition_engine_c20.limits.toml"
+design  = "design_c20.json"
+
+# Scale of every time-out of the sign-off command, as in the 12-candidate
+# block's configurations (the smallest that would let the mutation proof of
+# its survivor 25 finish)
+patience = 17
+
+# The derivative's build folder and the hand-off folder, which a development
+# run can move
+[vars]
+c20     = "build/partition_engine_c20"
+handoff = "build/handoff"
+
+# ---- Layout -----------------------------------------------------------------
+
+[files]
+synth = "$c20/synth/synth.v"
+def   = "$c20/final/final.def"
+gds   = "$c20/final/final.gds"
+
+# ---- Modes ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---- Port budgets -----------------------------------------------------------
+
+# The functional budgets of all four groups are the specification's, in the
+# derivative's limits. The shift mode keeps each of them, taken of its 40 ns
+# period.
+[[timing.port]]
+name       = ["sad_*", "cmd_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name       = ["dec_*", "col_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Scan ports at 40% of their chain's clock in both modes
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# ---- Macros -----------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+# ---- Crossings --------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_front_end.u_cmd_fifo.rd_gray_q", "u_front_end.u_cmd_fifo.wr_gray_q",
+          "u_front_end.u_sad_fifo.rd_gray_q", "u_front_end.u_sad_fifo.wr_gray_q"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ms_rst_n"]
+to     = ["u_ms_reset_sync.stage1_q", "u_ms_reset_sync.stage2_q"]
+reason = "motion-search reset, asserted asynchronously, released by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+reason = "core reset, asserted asynchronously, released by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage2_q", "u_ms_reset_sync.stage2_q"]
+reason = "each domain's synchronized reset enters the other domain through a two-flop synchronizer as a synchronous clear"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_front_end.u_sad_fifo.g_slot[*].slot_q", "u_front_end.u_cmd_fifo.g_slot[*].slot_q"]
+to     = ["u_front_end.u_grid_writer.grid_wr_data", "u_front_end.u_decoder.word_q"]
+reason = "FIFO words are read only after their write pointer has passed the read side's synchronizer"
+
+# ---- Structure ----------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]",
+          "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]",
+          "col_data[28]", "col_data[29]", "col_data[30]",
+          "sad_data[12]", "sad_data[13]", "sad_data[14]", "sad_data[15]",
+          "sad_data[28]", "sad_data[29]", "sad_data[30]", "sad_data[31]",
+          "sad_data[44]", "sad_data[45]", "sad_data[46]", "sad_data[47]",
+          "sad_data[60]", "sad_data[61]", "sad_data[62]", "sad_data[63]",
+          "sad_data[76]", "sad_data[77]", "sad_data[78]", "sad_data[79]",
+          "sad_data[92]", "sad_data[93]", "sad_data[94]", "sad_data[95]",
+          "sad_data[108]", "sad_data[109]", "sad_data[110]", "sad_data[111]",
+          "sad_data[124]", "sad_data[125]", "sad_data[126]", "sad_data[127]"]
+reason = "fields that the interface document marks as ignored: command bits 59:52 in every word type, the reference of a collocated word (vectors come scaled to reference 0) and bits 15:12 of each SAD"
+
+# ---- Scan -------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ---- Committed views --------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/c20/partition_engine.lef"
+built     = "$handoff/derivative_c20/base/partition_engine.lef"
+
+[[rebuilt]]
+committed = "views/c20/partition_engine_slow.lib"
+built     = "$handoff/derivative_c20/base/partition_engine_slow.lib"
+
+[[rebuilt]]
+committed = "views/c20/partition_engine_typical.lib"
+built     = "$handoff/derivative_c20/base/partition_engine_typical.lib"
+
+[[rebuilt]]
+committed = "views/c20/partition_engine_fast.lib"
+built     = "$handoff/derivative_c20/base/partition_engine_fast.lib"
+
+# ---- Faults -----------------------------------------------------------------
+
+# A decision budget under the specification's must fail the sdc check.
+[[fault]]
+patch = "tests/faults/decision_budget.patch"
+fails = "sdc"
