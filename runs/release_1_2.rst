@@ -310,3 +310,124 @@ GDS files ran them all without a marker, in the working build and in the
 release build. Neither kind checks metal density, which the configuration
 leaves off: the block holds no metal fill, and density is judged at the
 top level after fill.
+
+6 Content of the release
+========================
+
+Release 1.2 adds a planned population of spare cells to the layout of both
+revisions (revision A0) and makes a first change of function as a
+metal-only revision of each (revision A1). In A1, bit 27 of the decision
+header is the CTU's ``chained`` flag (interface, section 3.4). A0's RTL is
+the frozen RTL of commit bdbeddc, byte for byte. A1's RTL is the file set
+of ``design_a1.json``, which takes four files from ``rtl_a1/``. A1 is
+built from the spares and ties that A0 placed, on Metal1 to Metal3 and
+their vias, with no cell added, removed, moved or resized (specification,
+section 12).
+
+The outline, pins and macro places are those of 1.1, and so is the clock
+plan (specification, section 6.1, and run record "SRAM clock arrival, hold
+cells and clock power for 1.1"), with the spare flops on the trees. The ECO
+revision, applied by ``eco/eco.tcl`` to the routed A0 base, moves 31 port
+buffers (0.06% of the instances, spares counted), keeps every clock cell,
+flop and spare in type and place, and is proved equal to the frozen RTL.
+
+Release 1.2 is not signed off, and neither were 1.0 and 1.1. All four
+layouts pass every sign-off check but the mutation check, which catches 25
+of 30 mutants where 26 are needed (testbench notes, sections 10 and 13).
+The item is listed in ``signoff/pending`` with a reason that starts with
+'tool:', because by the check's own log three survivors stay for reasons
+of the check. Of the other two, the project's own proofs show survivor 3
+unobservable for every input sequence and survivor 19 with ``scan_en`` at
+0. Survivor 19 with ``scan_en`` toggling stays open.
+
+The lock check of the release build had nothing to compare (section 1), so
+each of its runs passes one check fewer than the same configuration in
+1.1. The lock passes in the working tree.
+
+7 Targets and results
+=====================
+
+The table compares the targets of the requirements and of release 1.2 with
+the base revision's figures in 1.1 and in both revisions of layout of 1.2.
+Every 1.1 figure comes from the release build of 1.1 (commit b2e5131). The
+1.2 figures come from the working build of release 1.2 (layout of commit
+fdab411's flow, 2026-12-24, ``THREADS=8``): A0 from sign-off run
+``partition_engine`` at commit 5d2ec02 and A1 from run
+``partition_engine_a1`` at commit 926b50c, unless the last column names
+the project's own check of the same build. The release build of commit
+0c6edb3 gave the same figures, since each of its four ordinary runs passed
+the record check against ``runs/signoff.csv`` (section 1).
+
+=====================================  ===================  ===============  =================  ===============  ===================
+Target                                 Requirement          1.1              1.2 A0             1.2 A1           Source
+=====================================  ===================  ===============  =================  ===============  ===================
+Setup slack, slow, OCV, both clocks    >= 0; 1.2: >= 0.484  +0.759 ns        +0.699 ns          +0.699 ns        sign-off
+``clk`` and ``ms_clk`` setup, slow     >= 0                 +0.75, +3.62 ns  +0.71, +3.93 ns    +0.71, +3.93 ns  flow final timing
+Hold slack, slow, typical and fast     >= 0                 +0.041 ns        +0.045 ns          +0.045 ns        sign-off
+Scan shift at 25 MHz, setup            >= 0 at 40 ns        +20.39 ns        +20.53 ns          +20.53 ns        sign-off
+``clk`` skew and latency at the ports  0.6 ns, 2.7 ns       0.245, 2.231 ns  0.225, 2.219 ns    0.225, 2.219 ns  sign-off
+Skew and insertion, routed, slow,      0.6 ns, 2.7 ns       0.479, 2.319 ns  0.467, 2.283 ns    0.468, 2.284 ns  clock check
+every ``clk`` sink with the SRAMs
+Hold cells (``make hold-cells``)       <= 1,270             1,114            1,117 (799 SRAM,   1,117 (as A0)    ``make hold-cells``
+                                                                             7 scan, 311 data)
+Power, sustained workload, typical     <= 50.0 mW           49.06 mW         48.96 mW           48.96 mW         sign-off
+Clock network power, same run          < 15.0 mW            11.52 mW         11.04 mW           11.04 mW         sign-off
+Cell area, spares included             < 1,209,655 um2      1,142,092 um2    1,155,922 um2      1,155,922 um2    sign-off
+Spare area, share of cell area         <= 2%                --               1.19%              1.19%            ``make spares``
+Every register within 200 um of a      200 um               --               180.1 um           (4 spares        ``make spares``
+whole spare cluster of its domain                                                               in use)
+Static IR drop per rail                2%                   0.087%           0.079%             0.079%           sign-off
+Cycles per CTU, sustained workload     <= 450               292              292                292              sign-off bench
+Standard cells after synthesis         about 31,000         40,248           40,248             40,144 (A1       sign-off
+                                                                                                RTL)
+Die area (outline goal)                3.71 to 3.79 mm2     3.751 mm2        3.751 mm2          3.751 mm2        sign-off
+Outline, keep-out, pins, macros        as 1.1               --               as 1.1             as A0            floorplan check,
+                                                                                                                 frozen check
+Scan chains flushed, routed netlist    8                    6 x 1695,        6 x 1704-1705,     as A0            scan shift
+                                                            2 x 732          2 x 738-739
+Metal masks changed against A0         fewest that close    --               --                 Metal1 to        sign-off frozen,
+                                                                                                Metal3, Via1,    ``make a1-layers``
+                                                                                                Via2
+Cells added, removed, moved, resized   none in A1           --               --                 0, 0, 0, 0       sign-off frozen
+DRC, LVS, antennas, router markers     clean                clean            clean              clean            sign-off
+Mutants caught, all and control        26 of 30, 14 of 20   25, 18           25, 18             25, 18           sign-off
+=====================================  ===================  ===============  =================  ===============  ===================
+
+Hold cells, spares and the scan chains of A1 are those of A0, since A1
+changes no cell. Its clock check is ``make a1-clock-report``. The A1
+equivalence and RTL checks compare the A1 layout with the resynthesized A1
+RTL and with that RTL.
+
+8 ECO revision
+==============
+
+The ECO revision moves the ``col_`` pins to the upper third of the east
+edge and raises the ``dec_`` and ``col_`` budgets to 50%. Its figures are
+given below. The 1.1 figures come from the release build of 1.1. The 1.2
+A0 figures come from sign-off run ``partition_engine_eco`` at commit
+016d13f and the 1.2 A1 figures from run ``partition_engine_eco_a1`` at
+commit 926b50c, with the ECO check, the spare check and the collocated
+path report of the same build.
+
+==================================  ==================  ==============  ================  ============
+Target                              Requirement         1.1             1.2 A0            1.2 A1
+==================================  ==================  ==============  ================  ============
+Setup slack, slow, OCV              >= 0                +0.759 ns       +0.699 ns         +0.699 ns
+Hold slack, slow, typical and fast  >= 0                +0.041 ns       +0.045 ns         +0.045 ns
+Scan shift at 25 MHz, setup         >= 0 at 40 ns       +17.08 ns       +16.95 ns         +16.95 ns
+Decision and collocated budgets     50%                 met, ``col_``   met, ``col_``     as A0
+                                                        slack >= 2.586  slack >= 2.686
+                                                        ns              ns
+``col_`` pins                       east, upper third   y 1390.6 to     y 1390.6 to       as A0
+                                                        1446.1          1446.1
+Instances added, resized or moved   <= 3%               31 moved        31 moved          none against
+                                                        (0.059%)        (0.057%)          ECO A0
+Clock cells, flops, spares moved    none                none            none (2,912,      none
+or changed                                                              11,703 and
+                                                                        1,096 unchanged)
+Equivalence to the RTL              proved              proved          proved (frozen)   proved (A1)
+Hold cells (``make hold-cells``)    --                  1,114           1,117             1,117
+Power, sustained workload, typical  --                  49.05 mW        48.96 mW          48.96 mW
+DRC, LVS, antennas, router markers  clean               clean           clean             clean
+Mutants caught, all and control     26 of 30, 14 of 20  25, 18          25, 18            25, 18
+==================================  ==================  ==============  ================  ============
