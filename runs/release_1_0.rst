@@ -99,3 +99,7 @@ Mutants caught                               25 of 30        25 of 30
 1.0 is not signed off: the mutation check stays open in both revisions.
 The release build ran no CI; CI at the same commit passed 15 of 15 steps in
 a separate clean clone.
+
+The reports of the 1.0 runs print an earlier wording of the open item,
+which named all five survivors as covered (run record of release 1.1,
+section 3).

@@ -159,3 +159,15 @@ runs of the power and clock checks on a rebuild of the 1.0 layout at
 a cell holds "--" none of these gives the figure. The 1.1 base
 figures come from the base's ordinary run at 4a8284b and the ECO's from its
 release run at b2e5131, which read the same layout.
+
+6 Content of the release
+========================
+
+Release 1.1 is commit b2e5131. Its layout and views were built at commit
+4a8284b, whose build inputs it equals. Over 4a8284b it adds documents, a
+fix of the survivor miter's build folder and the ECO revision's disturbed
+share in ``runs/signoff.csv`` (section 2).
+
+Releases 1.0 and 1.1 ship from those builds, and neither is signed off,
+because the release bars allow no open item and the mutation figure stays
+at 25 of 30. Every other check passes in both revisions of both releases.
