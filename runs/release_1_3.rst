@@ -245,3 +245,35 @@ through their 45% budget and the SAD inputs limit hold at fast, as in the
 The layouts of the 120 MHz grade are those of release 1.2 (their base and
 ECO DEFs rebuild byte for byte), whose worst paths the run record of
 release 1.2 gives in section 4.
+
+5 Content of the release
+========================
+
+Release 1.3 adds a 133 MHz grade of the block: A1's RTL at a 7.5 ns core
+clock, laid out in both revisions as a drop-in for the same place at the
+top level (integration notes, section 2, and run record "133 MHz grade").
+The layouts of the 120 MHz grade are those of release 1.2. Release 1.3
+also tests A1's ``chained`` flag where the chain breaks without a reset
+(testbench notes, section 12.3).
+
+Every one of the twelve runs passed every check but the mutation check,
+with the lock, record and rebuilt checks passing. The release bars allow no
+open item, and the mutation figure stays at 25 of 30 in every layout, so
+release 1.3 is not signed off, and no earlier release was.
+
+6 Rebuilding a release
+======================
+
+Each release was built from a clean checkout with an empty build folder by
+``make signoff`` (which also builds the hand-off views), ``make handoff
+handoff-compare handoff-pins``, and then ``signoff run --release`` on each
+configuration. The release runs of each configuration carry the
+``release-`` prefix (``release-base`` and ``release-eco`` in 1.0 and 1.1).
+
+Each release stays buildable from its commit. Release 1.0 is 3dd7694, 1.1
+is b2e5131, 1.2 is 0c6edb3 and 1.3 is bbc3a9d. ``git worktree add
+../partition_engine-1.3 bbc3a9d`` (or the commit of another release), then
+``make signoff`` and ``make handoff`` in that folder, with a build folder
+of its own, build and sign off that release's layouts. Each commit holds
+its release's views and its sign-off figures in ``runs/signoff.csv``,
+which the record check of its runs compares.
