@@ -168,3 +168,55 @@ routes in this grade (-0.05 ns in the 120 MHz grade), because global-route
 and extracted slack of the limiting reads differed by up to 0.05 ns either
 way in runs 2 to 6. Hold at the fast corner keeps only +0.018 ns at
 sign-off, against +0.045 ns in the 120 MHz grade.
+
+6 Targets and results
+---------------------
+
+The table compares each target of the grade with its figure in both
+revisions, beside the 120 MHz grade's figure of release 1.2 (run record of
+release 1.2, section 7). The grade's figures come from the sign-off runs
+``partition_engine_133`` and ``partition_engine_133_eco`` of run 11's
+layout (section 4), made in the working tree at the release commit bbc3a9d
+on 2026-12-24 with ``THREADS=8``, unless the last column names the
+project's own check of the same build. The grade's rows of
+``runs/signoff.csv`` were copied by hand from the reports of these two
+runs, since neither was made with ``--record``.
+
+=====================================  =================  =================  =================  ===============  ======================
+Target                                 Requirement        133 MHz base       133 MHz ECO        120 MHz, 1.2     Source
+=====================================  =================  =================  =================  ===============  ======================
+``clk`` period                         7.5 ns             7.5 ns             7.5 ns             8.333 ns         sign-off
+Setup slack, slow, OCV                 >= 0               +0.234 ns          +0.228 ns          +0.699 ns        sign-off
+Hold slack, slow, typical and fast     >= 0               +0.018 ns (fast)   +0.018 ns (fast)   +0.045 ns        sign-off
+Scan shift at 25 MHz, setup            >= 0 at 40 ns      +20.06 ns          +16.93 ns          +20.53 ns        sign-off
+``ms_clk`` setup, slow                 >= 0 at 10 ns      +3.58 ns           +3.58 ns           +3.93 ns         flow final timing
+Port budgets, ``dec_`` and ``col_``    40% base, 50% ECO  met                met, ``col_``      met              sign-off sdc and
+                                                                             slack >= 2.464 ns                   slack, ``eco-col-paths``
+Skew and insertion, routed, slow,      0.6 ns, 2.7 ns     0.519, 2.263 ns    0.519, 2.262 ns    0.467, 2.283 ns  clock check
+every ``clk`` sink with the SRAMs
+``ms_clk`` skew and insertion          0.6 ns, 2.7 ns     0.125, 1.928 ns    as base            0.128, 1.532 ns  clock check
+``clk`` skew and latency at the ports  --                 0.114, 2.165 ns    0.114, 2.165 ns    0.225, 2.219 ns  sign-off
+Hold cells (``make hold-cells``)       <= 1,270           1,170: 847 SRAM,   1,170              1,117            ``make hold-cells``
+                                                          10 scan, 313 data
+Power, sustained workload, typical     <= 55.5 mW         54.47 mW           54.47 mW           48.96 mW         sign-off
+Clock network power, same run          given              12.36 mW           12.36 mW           11.04 mW         sign-off
+Cell area, spares included             < 1,209,655 um2    1,157,818 um2      1,157,818 um2      1,155,922 um2    sign-off
+Spare area, share of cell area         <= 2%              1.27% (78          as base            1.19%            ``make spares``
+                                                          clusters)
+Every register within 200 um of a      200 um             179.8 um           as base            180.1 um         ``make spares``
+whole spare cluster of its domain
+Static IR drop per rail                <= 2%              0.079%             0.079%             0.079%           sign-off
+Cycles per CTU, sustained workload     <= 450             292                292                292              sign-off bench
+Outline, keep-out, pins, footprint     as 120 MHz         as 120 MHz         as 120 MHz ECO     --               floorplan check,
+                                                                                                                 LEF pins compared
+Macro places                           as 120 MHz         as 120 MHz         as 120 MHz         --               floorplan check
+Instances disturbed by the ECO         <= 3%              --                 31 moved (0.056%)  31 moved         sign-off frozen
+Clock cells, flops, spares of the ECO  as base            --                 unchanged          unchanged        ``eco-check``
+Equivalence to the A1 RTL              proved             proved             proved             proved           sign-off, ``eco-equiv``
+DRC, LVS, antennas, router markers     clean              clean              clean              clean            sign-off
+Mutants caught, all and control        26/30, 14/20       25, 18             25, 18             25, 18           sign-off
+=====================================  =================  =================  =================  ===============  ======================
+
+The grade's RTL is A1's file set, unchanged, so no path class needed an RTL
+change. Sections 2 and 3 give what limited the grade and what closed each
+class.
