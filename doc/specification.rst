@@ -289,6 +289,12 @@ step of about 0.12 ns at the slow corner. The trees use ``sg13g2_buf_2``,
 the register clock pins, and every clock cell is kept as built through the
 timing repairs. ``ms_clk`` has one tree from its pin.
 
+The ``clk`` tree of the A0 base of release 1.2 is drawn below, each buffer
+coloured by its arrival at the slow corner (``make doc-clock-picture``).
+
+.. image:: clock_tree.png
+   :width: 720
+
 The SRAMs' clock pins are reached before the registers that write and read
 them. An SRAM asks for up to 1.03 ns of input hold at the slow corner
 (0.96 ns at the data slews of this layout), and its read data reach the
@@ -403,6 +409,12 @@ SRAM                  Corner  Arrival  Registers  Offset  Setup in  Hold in  Set
 Every SRAM keeps more than 4.3 ns of setup slack on its inputs at the slow
 corner and 1.7 ns of hold slack on its read data at the fast corner, so
 both sides leave room for a later change of the plan.
+
+The grade's ``clk`` tree, base revision, is drawn below in the same way
+(``make doc-grade-133-pictures``).
+
+.. image:: clock_tree_133.png
+   :width: 720
 
 7 Floorplan
 ===========
@@ -655,6 +667,13 @@ flops, and took the workload's power to 50.15 mW, over the 50.0 mW target;
 the greedy cover of section 11.2 gives the figures above
 (run record "Spare cells of release 1.2").
 
+The clusters of the A0 base are drawn below with their reach and their
+flops. Cluster 28 is enlarged with the four spares that A1 takes
+(``make doc-spare-picture``).
+
+.. image:: spares.png
+   :width: 720
+
 12 Metal-only revisions
 =======================
 
@@ -718,3 +737,39 @@ four A0 nets that gained or lost a pin (``_02012_``, ``_02041_``,
 that lost loads, and three neighbours that the router moved on Metal1 to
 Metal3 (``_02038_``, ``_03944_``, ``word_kind[0]``).
 
+The pictures of A1 of each revision below mark the spares in use and the 13
+nets routed again. The shapes that differ from A0 (Metal1 to Metal3, Via1
+and Via2) are drawn in full colour and the shapes kept as in A0 faint
+(``make doc-a1-pictures``).
+
+.. image:: a1_base.png
+   :width: 720
+
+.. image:: a1_eco.png
+   :width: 720
+
+13 Known limitations
+====================
+
+The points below were seen and left as they are.
+
+- The SRAM clock plan of section 6.1 aims on placement estimates, and the
+  routed spread of the ``clk`` sinks comes out 0.08 to 0.22 ns above its
+  budget. With a budget of 0.40 ns the base read 0.479 ns in release 1.1
+  (0.467 ns in 1.2) against the 0.6 ns limit. A larger budget saved hold
+  cells but broke the limit in trial runs.
+- The tree's slew aim is set through the clock-path transition limit, which
+  the builder caps at 154 ps. The builder's own option, not used, reached
+  200 ps and 1.3 mW less in a trial (run record "SRAM clock arrival, hold
+  cells and clock power for 1.1").
+- The ``col_ready`` register lies far below the north edge, among the
+  registers that feed it. Both revisions meet the collocated budgets
+  (section 7.3).
+- A1 takes the only AOI21 of cluster 28, so that cluster is no longer whole
+  in A1. 303 registers near it are then more than 200 um from a whole
+  cluster (``make a1-spares`` gives it as INFO), and a further change there
+  would take spares of a neighbouring cluster.
+- ``metal/a1.tcl`` finds the A0 logic by the synthesized names of two nets
+  (``_02012_``, ``_02041_``) and checks their drivers. It stops on a netlist
+  where they differ. Equivalence of each A1 with the A1 RTL is proved by
+  sign-off.
