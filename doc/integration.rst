@@ -32,6 +32,14 @@ same revision at 120 MHz. ``make handoff`` also gathers its views in
 Liberty views carry the 7.5 ns grade's arcs and its SDC the 7.5 ns clock;
 the top level picks one grade's views for all of the block's files.
 
+The grade's LEF and Liberty are committed in ``views/grade_133``, which
+sign-off's ``rebuilt`` check compares. Its GDS is built but not committed,
+since the project commits no GDS. The grade's base layout is drawn below
+(``make doc-grade-133-pictures``).
+
+.. image:: layout_133.png
+   :width: 720
+
 Each revision folder holds the files listed below. The corners are slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The fast
 views take the kit's SRAM views at -55 C, which is the only fast SRAM
@@ -149,6 +157,12 @@ Signal             Dir  Pins  Edge   Layer   Range (um)
 ``col_ready``      out  1     east   Metal3  1444.38
 ``col_valid``      in   1     east   Metal3  1446.06
 =================  ===  ====  =====  ======  ===================
+
+The ECO revision's layout is drawn below with its pin groups, keep-out and
+macros (``make doc-pictures``).
+
+.. image:: layout_eco.png
+   :width: 720
 
 5 Power
 =======
@@ -336,3 +350,45 @@ The GDS of each A1 is ``build/partition_engine/a1/final/final.gds`` and
 ``make eco-a1-gds``), signed off by ``signoff/partition_engine_a1.toml`` and
 ``signoff/partition_engine_eco_a1.toml``.
 
+11 Known limitations
+====================
+
+The points below were seen and left as they are.
+
+- ``scan_out`` is unknown after reset in function on six of its eight bits,
+  since those chains end on flops without a reset. The interface defines it
+  only in shift mode.
+- The timing models read a few picoseconds optimistic on ``ms_clk`` arcs
+  against the routed block, within 5% (section 8).
+
+12 Project folders
+==================
+
+The folders of the project are listed below.
+
+================  ============================================================
+Folder            Contents
+================  ============================================================
+``rtl/``          Verilog RTL, one module per file (the frozen RTL, revision A0)
+``rtl_a1/``       The four RTL files that revision A1 changes
+``tb/``           Top-level testbench and its documentation
+``model/``        Reference model and case generator (Python)
+``tests/``        Generated cases, fault inputs, unit benches, model tests
+``constraints/``  SDC by mode (``func.sdc``, ``shift.sdc``)
+``flow/``         Layout stages and their settings
+``eco/``          Constraints and stage of the ECO revision
+``metal/``        Stage and settings of the metal-only revision A1
+``grade_133/``    Constraints, differing settings and make targets of the
+                  133 MHz grade
+``scripts/``      The project's own checks
+``signoff/``      Sign-off configurations, locked limits and open items
+``tools/``        Synthesis script, tool command lines and notes
+``doc/``          Specification, interface, integration notes, design review
+``views/``        Committed LEF and Liberty of each revision
+                  (``views/grade_133/`` for the 133 MHz grade)
+``runs/``         Run table and records of the runs that decided something
+================  ============================================================
+
+``design.json`` describes revision A0 for sign-off, ``design_a1.json``
+revision A1, whose bench runs carry ``+revision=a1``, and
+``design_133.json`` the 133 MHz grade, which is A1's RTL at 7.5 ns.
