@@ -85,8 +85,8 @@ Item   Finding                                   Severity  Fix                  
 R3-1   DR-7 named a run ``test=paced`` that the  low       DR-7 names ``test=long``; every cover in    Runs of ``design.json`` (11), read against
        bench does not have                                 this table and in the testbench notes       both tables
                                                            names a run of ``design.json``
-R3-2   The README's figures came from several    low       Every figure comes from the release run     README sections 2, 6 and 8
-       runs and stages                                     of ``make signoff`` or from an own script
+R3-2   The README's figures came from several    low       Every figure comes from the release run     README section 2, run record of release
+       runs and stages                                     of ``make signoff`` or from an own script   1.2, sections 7 and 8
                                                            in that run
 R3-3   The layout picture labelled two macros    low       ``make doc-pictures`` labels every macro    ``doc/layout.png``,
        and none by instance                                by instance and marks the keep-out, pin     ``doc/layout_eco.png``
@@ -94,8 +94,8 @@ R3-3   The layout picture labelled two macros    low       ``make doc-pictures``
 R3-4   The collocated input registers lie far    medium    Placement and reason stated in the          ``make col-paths``, ``make
        from both revisions' ``col_`` pins                  specification (section 7.3), wire length    eco-col-paths``; sign-off port budgets
                                                            and slack given for both revisions
-R3-5   The ECO revision's open item repeated     low       Both open items give the same figure from   ``signoff/pending``, README section 7,
-       the base's reasoning                                the same run                                testbench notes section 10
+R3-5   The ECO revision's open item repeated     low       Both open items give the same figure from   ``signoff/pending``, testbench notes
+       the base's reasoning                                the same run                                sections 10 and 13
 =====  ========================================  ========  ==========================================  ==========================================
 
 5 Fourth reading

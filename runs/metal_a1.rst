@@ -60,5 +60,5 @@ nets, layers and slacks as the base's (``make eco-a1-layers``,
 items (base layers, placement, clock tree, ports, pins, pin order, outline,
 and Metal4 to TopMetal2 with their vias unchanged) with 0 cells added,
 removed, resized or moved and 13 nets rerouted, on the A1 base in a frozen
-and goals run (build/signoff/a1-frozen, 2026-12-24) and in the whole runs
-of README section 8.
+and goals run (build/signoff/a1-frozen, 2026-12-24) and in the whole
+sign-off runs of release 1.2 (run record of release 1.2, section 2).

@@ -62,4 +62,5 @@ flop in release 1.2.
 
 The second row: 74 clusters, 1,165 cells, 13,813 um2 (1.19% of the
 standard-cell area), farthest register 180.1 um from a whole cluster of its
-domain. The sign-off figures of release 1.2 are in the README, section 8.
+domain. The sign-off figures of release 1.2 are in the run record of
+release 1.2, section 7.
