@@ -64,14 +64,15 @@ reworded. No layout, view, constraint or sign-off configuration changed.
 =========
 
 The check lines of each release run follow, cut at 78 characters, with the
-verdict line whole.
+verdict line whole. In the lock check's line the path of the locked folder,
+which lies outside the repository, is given as [locked folder].
 
 3.1 ``release-partition_engine`` (A0 base)
 ------------------------------------------
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no [locked folder], so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      4 of 4 items passed, 1 s
    PASS  design       14 of 14 items passed, 2 s
@@ -113,7 +114,7 @@ verdict line whole.
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no [locked folder], so nothing was compared
    PASS  rebuilt      4 of 4 items passed, 1 s
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 7 s
@@ -155,7 +156,7 @@ verdict line whole.
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no [locked folder], so nothing was compared
    PASS  rebuilt      4 of 4 items passed, 1 s
    PASS  design       14 of 14 items passed, 3 s
    PASS  size         2 of 2 items passed, 9 s
@@ -197,7 +198,7 @@ verdict line whole.
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no [locked folder], so nothing was compared
    PASS  rebuilt      4 of 4 items passed, 1 s
    PASS  design       14 of 14 items passed, 3 s
    PASS  size         2 of 2 items passed, 9 s
