@@ -3,9 +3,18 @@
 # DEF to GDS with the cells' own layouts
 #------------------------------------------------------------------------------
 
+import os
 import sys
 
 import pya
+
+
+# The layout viewer ends a script's sys.exit() with status 0 and drops its
+# message, so a failure prints and leaves through os._exit.
+def fail(message):
+    print(message, file=sys.stderr, flush=True)
+    os._exit(1)
+
 
 # ---- Routed design ----------------------------------------------------------
 
@@ -20,7 +29,7 @@ layout = pya.Layout()
 layout.read(def_path, options)
 top_cell = layout.cell(top_name)
 if top_cell is None:
-    sys.exit(f"merge_gds: the DEF has no cell {top_name}")
+    fail(f"merge_gds: the DEF has no cell {top_name}")
 
 # ---- Cell layouts -----------------------------------------------------------
 
@@ -41,7 +50,7 @@ for path in gds_paths.split(","):
 
 missing = sorted(name for name in masters if name not in library_cells and layout.cell(name).is_empty())
 if missing:
-    sys.exit("merge_gds: no layout for " + ", ".join(missing))
+    fail("merge_gds: no layout for " + ", ".join(missing))
 
 # ---- Pins -------------------------------------------------------------------
 
@@ -50,7 +59,7 @@ if missing:
 pin_layers = [info for info in layout.layer_infos() if info.datatype == 2]
 pins = sum(top_cell.shapes(layout.layer(info)).size() for info in pin_layers)
 if pins == 0:
-    sys.exit("merge_gds: the top cell has no pin shapes")
+    fail("merge_gds: the top cell has no pin shapes")
 
 # ---- Output -----------------------------------------------------------------
 

@@ -5,6 +5,11 @@
 
 source flow/settings/common.tcl
 
+# A speed grade or derivative names its own macros.
+if {[info exists ::env(GRADE_DIR)] && [file exists $::env(GRADE_DIR)/settings/common.tcl]} {
+    source $::env(GRADE_DIR)/settings/common.tcl
+}
+
 # The LEFs are given by full path, because LEF paths in the layer
 # technology count from the DEF's folder and a missed one drops the vias.
 set lefs [list $tech_lef $cell_lef {*}$sram_lef]
