@@ -51,7 +51,7 @@ ROUTE_INPUTS      := $(CTS_DB) $(COMMON) $(CONSTRAINTS) flow/corners.tcl flow/se
 VIEWS_INPUTS      := $(ROUTE_DB) $(COMMON) $(CONSTRAINTS) flow/final.tcl flow/extract.tcl
 MODEL_INPUTS      := $(VIEWS) flow/model.tcl
 TIMING_INPUTS     := $(VIEWS) $(CONSTRAINTS) flow/timing.tcl
-GDS_INPUTS        := $(FINAL_DEF) flow/settings/common.tcl flow/stream.tcl flow/merge_gds.py
+GDS_INPUTS        := $(FINAL_DEF) flow/settings/common.tcl flow/stream.tcl flow/merge_gds.py $(GRADE_FILES)
 
 .PHONY: synth floorplan place cts route views timing final gds signoff picture picture-route cases \
         check-floorplan check-floorplan-fault clock-report clock-report-fault early FORCE
@@ -271,7 +271,7 @@ early: $(PLACE_DB)
 	signoff run signoff/partition_engine.toml --early $(PLACE_DEF)
 
 # Every layout is built first, each revision by a make of its own since it
-# starts from the routed database of the one before. The six sign-off runs
+# starts from the routed database of the one before. The seven sign-off runs
 # then go side by side under -j.
 SIGNOFF_JOBS ?= 4
 
@@ -280,13 +280,14 @@ SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) --no-print-directory layouts
 	$(MAKE) --no-print-directory base-signoff eco-signoff a1-signoff eco-a1-signoff grade-133-signoff \
-	    grade-133-eco-signoff
+	    grade-133-eco-signoff c20-signoff
 
 layouts:
 	$(MAKE) --no-print-directory final gds
 	$(MAKE) --no-print-directory eco-views eco-gds a1-synth
 	$(MAKE) --no-print-directory a1-views a1-gds eco-a1-views eco-a1-gds
 	$(MAKE) --no-print-directory grade-133-eco
+	$(MAKE) --no-print-directory c20
 
 # Sign-off of the routed base reads the synthesized netlist, the final DEF and
 # the merged GDS, as its configuration names them.

@@ -1,6 +1,6 @@
 #------------------------------------------------------------------------------
 # handoff.mk
-# Hand-off views of both revisions, of their A1 and of the 133 MHz grade
+# Hand-off views of every revision, grade and derivative
 #------------------------------------------------------------------------------
 
 HANDOFF_DIR      ?= build/handoff
@@ -44,6 +44,7 @@ handoff: handoff-base
 	@$(MAKE) --no-print-directory handoff-eco
 	@$(MAKE) --no-print-directory handoff-a1 handoff-eco-a1
 	@$(MAKE) --no-print-directory grade-133-handoff
+	@$(MAKE) --no-print-directory c20-handoff
 
 handoff-base: $(addprefix $(HANDOFF_BASE)/,$(HANDOFF_VIEWS)) $(HANDOFF_REPORTS)/base_models.rpt
 handoff-eco: $(addprefix $(HANDOFF_ECO)/,$(HANDOFF_VIEWS)) $(HANDOFF_REPORTS)/eco_models.rpt
@@ -214,6 +215,8 @@ handoff-views: handoff
 	@mkdir -p views/grade_133/base views/grade_133/eco
 	cp $(addprefix $(HANDOFF_DIR)/grade_133/base/,$(HANDOFF_KEPT)) views/grade_133/base/
 	cp $(addprefix $(HANDOFF_DIR)/grade_133/eco/,$(HANDOFF_KEPT)) views/grade_133/eco/
+	@mkdir -p views/c20
+	cp $(addprefix $(HANDOFF_DIR)/derivative_c20/base/,$(HANDOFF_KEPT)) views/c20/
 
 # ---- Model against the block ------------------------------------------------
 
@@ -241,6 +244,7 @@ $(HANDOFF_COMPARE): $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_LOGS)/$(re
 handoff-compare: handoff
 	@$(MAKE) --no-print-directory $(HANDOFF_COMPARE)
 	@$(MAKE) --no-print-directory grade-133-handoff-compare
+	@$(MAKE) --no-print-directory c20-handoff-compare
 
 # ---- Pins and keep-out ------------------------------------------------------
 
@@ -253,3 +257,4 @@ $(HANDOFF_REPORTS)/%_pins.rpt: $(HANDOFF_DIR)/%/partition_engine.lef scripts/pin
 handoff-pins: handoff
 	@$(MAKE) --no-print-directory $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_REPORTS)/$(revision)_pins.rpt)
 	@$(MAKE) --no-print-directory grade-133-handoff-pins
+	@$(MAKE) --no-print-directory c20-handoff-pins
