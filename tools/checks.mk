@@ -195,7 +195,8 @@ CI_STEPS := model-tests signoff-function signoff-function-a1 chain-break chain-b
             equiv equiv-place early scan-sim scan-sim-fault xcheck xcheck-fault cells \
             clock-report clock-report-fault macro-clock macro-clock-fault hold-cells \
             spares spares-fault a1-layers a1-layers-fault a1-spares a1-paths a1-paths-fault \
-            mutant-proofs mutant-proofs-fault mutant-probes
+            mutant-proofs mutant-proofs-fault mutant-probes \
+            rtl-c20-check rtl-c20-check-fault c20-function c20-ci
 
 # Every step runs, even after a failure, so that one run shows all that
 # fails. A step that can't run or passes its time limit counts as failed.
