@@ -13,7 +13,9 @@ name=$1
 patch=$2
 work=$3/$name
 expect=$4
-limit=${PROOF_LIMIT:-900}
+# The use proof of survivor 19 took 386 s alone and 350 to over 900 s under
+# the release build's own load, so each proof has 2,400 s.
+limit=${PROOF_LIMIT:-2400}
 
 rm -rf "$work"
 mkdir -p "$work/gold" "$work/gate"
