@@ -5,6 +5,11 @@
 
 source flow/settings/common.tcl
 
+# A speed grade or derivative names its own macros.
+if {[info exists ::env(GRADE_DIR)] && [file exists $::env(GRADE_DIR)/settings/common.tcl]} {
+    source $::env(GRADE_DIR)/settings/common.tcl
+}
+
 lassign $argv check_name netlist scan
 
 # ---- Folders ----------------------------------------------------------------
