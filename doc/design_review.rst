@@ -175,3 +175,87 @@ R6-3   The A1 pictures' key showed Metal4 and    low       Shapes that differ fr
                                                            picture script fails on a changed shape
                                                            outside the revision's masks
 =====  ========================================  ========  ==========================================  ==========================================
+
+8 Review of the 20-candidate derivative
+=======================================
+
+The derivative's plan (specification, section 14) was given, with the
+requirements and the derivative's limits only, to a reader who had no part
+in it, who worked the outline, pins, memory map, timing budgets and clock
+plan through it. Three findings (DR-15 to DR-17) had been made on the plan
+before it was written into the specification. The findings are listed
+below; runs are those of the derivative's run record.
+
+=======  ========================================  ========  ==========================================  ==========================================
+Item     Finding                                   Severity  Fix                                         Cover
+=======  ========================================  ========  ==========================================  ==========================================
+DR-15    The 512x32 two-port macro gives its read  high      A clock plan of the derivative's own for    Run record of the derivative, sections 3
+         data 1.30 ns later than the 256x32 one              the banks (own tap, earlier macro clock,    and 4: bank reads +0.51 ns at the first
+         (6.555 against 5.255 ns at slow), so                later capture registers), or a read-        placement, +0.69 to +0.84 ns routed with
+         the block's bank reads of 1.26 to                   capture stage; measured, the block's plan   the block's plan (run 2), +0.49 ns with
+         1.54 ns would fall to about -0.1 ns                 already closes, the own plan was tried and  the own plan (run 3); sign-off setup at
+                                                             lost 0.2 ns, and no stage was added         slow; workload 384 cycles per CTU
+DR-16    The size check allows 1.5 times the       medium    None: the limit is twice the plan, as the   Run record of the derivative, section 2:
+         locked ``cells``, so 126,000 cells                  block's; the plan of 42,000 is held by the  43,840 cells (42,045 without buffers and
+         would pass against a plan of 42,000                 project's own count at each synthesis       ties) against 42,000, by unit; ``make
+                                                                                                         c20-checks``
+DR-17    The new locked limits file changes what   low       ``--release`` on all seven configurations   Run record of release 1.4, fourteen
+         every lock check compares, so the 1.3               at 1.4, with time and memory planned        verdicts
+         release runs do not stand for 1.4
+C20-R1   The plan as first written hung each       high      The own bank plan was not kept (run 3),     Routed clock check of run 2: ``clk`` skew
+         bank and its capture registers on its               and the block's plan of section 6.1 with    0.555 ns, insertion 2.488 ns at slow;
+         tap and clocked those registers later,              its 0.40 ns budget stands, under which the  sign-off's clocks check
+         at a 0.40 ns budget; the grade's drift              capture registers keep their tree places
+         of 0.20 ns under that plan would take
+         skew to the 0.6 ns limit
+C20-R2   The bank-read sum of the plan leaves out  medium    The plan gives the routed path's own        Specification, section 14.5; ``make
+         wire, load, clock slew and variation;               figures (6.922 + 0.198 + 0.325 + 0.25 =     macro-clock`` on run 2; sign-off setup
+         moved onto the block's layout, banks 1              7.695 ns) and the measured offsets          at slow
+         to 3 would read -0.08 to -0.11 ns
+C20-R3   A read-capture stage of the derivative's  medium    None needed: no stage was added, and the    ``make rtl-c20-check`` (and its fault) in
+         own would leave A1's file set and add               derivative's RTL is A1's with the           CI
+         about 10,450 um2, near the die window's             parameter alone changed
+         top
+C20-R4   Each bank's nearest tap centre falls      low       None: tap buffers are legalized to free     Sign-off placement check; clock check of
+         inside that bank (bank 2's 188 um from              sites and the SRAM's clock buffer hangs     run 2
+         a legal site)                                       on the ungated net nearest its target
+                                                             within 500 um
+C20-R5   Stacked macros stand 2.41 and 2.60 um     low       None: the gap is the block's stack gap of   Sign-off DRC and placement checks on the
+         apart, less than a row, with no halo                2.52 um (less row snapping) for the         derivative
+         stated between them                                 n-well rule, and the rows are cut there
+C20-R6   The plan names hold at slow and fast      low       Hold is timed and repaired at all three     Sign-off slack check at slow, typical and
+         only; the requirements ask for typical              corners as in the block                     fast; run 2 hold +0.14, +0.08 and +0.03 ns
+         too
+C20-R7   Capture registers clocked later are not   low       Moot: the later capture registers were not  Run record of the derivative, run 3
+         budgeted for setup into the lanes or                kept
+         hold at their inputs
+=======  ========================================  ========  ==========================================  ==========================================
+
+The reader found sound: the outline by the rule (2534.9 x 1810.6 um,
+4.590 mm2 at 52.8%), macro fit and pin edges, every port group at the
+1.68 um pitch, the memory map (320 of 512 grid-bank words, 80 of 256
+strip-store words, five-bit candidate fields) and the cycle budget. Left
+unchecked by the reading: insertion delay of the larger tree, IR drop, the
+matcher's timing and the channel's routing, which the layout runs measure.
+
+9 Seventh reading
+=================
+
+The findings of the reading of release 1.3 are listed below.
+
+=====  ========================================  ========  ==========================================  ==========================================
+Item   Finding                                   Severity  Fix                                         Cover
+=====  ========================================  ========  ==========================================  ==========================================
+R7-1   The README had grown to about 500 lines,  low       The README holds the design, one picture,   README; run records of releases 1.0 to
+       with eight pictures and every release's             the status, one targets table with a        1.3 and of the 133 MHz grade
+       tables and build accounts                           column per layout of the latest release,
+                                                           the commands and the tools; the history
+                                                           moved to the run records
+R7-2   ``make signoff`` from a clean checkout    medium    Each proof has 2,400 s by default; the      Run record of release 1.4: the build with
+       of 1.3 stopped twice on survivor 19's               README gives the release build's ``-j``     the committed defaults, its times and
+       900 s proof bound, and one run was                  from the measured memory of a sign-off      memory
+       killed for memory with three at once                run
+R7-3   The 133 MHz grade's rows of the record    low       The derivative's rows are written by the    ``runs/signoff.csv``; README, section 1
+       were copied by hand from working runs               record option; the README names the rows
+                                                           that were copied and their runs
+=====  ========================================  ========  ==========================================  ==========================================

@@ -773,3 +773,139 @@ The points below were seen and left as they are.
   (``_02012_``, ``_02041_``) and checks their drivers. It stops on a netlist
   where they differ. Equivalence of each A1 with the A1 RTL is proved by
   sign-off.
+
+14 The 20-candidate derivative
+==============================
+
+The derivative is revision A1 of the block with ``CANDIDATES`` = 20, for a
+product that searches more motion vectors per CTU. It runs ``clk`` at
+8.333 ns and ``ms_clk`` at 10 ns with the block's modes, corners, scan and
+clock gating, keeps the edges and port budgets of the base revision, and
+has an outline of its own. It has one revision and no ECO revision. Its top
+is the A1 top with the parameter's default set to 20, written by
+``scripts/derive_rtl.py`` (``make rtl-c20``); every other file is A1's.
+
+14.1 Memories
+-------------
+
+Above 16 candidates the grid banks are 512 words deep and the strip stores
+256. The nine SRAMs of the derivative are listed below.
+
+====================  ===================================  ======  ==================================
+Instance              Macro                                Words   Word
+====================  ===================================  ======  ==================================
+``u_grid_bank0..3``   ``RM_IHPSG13_2P_512x32_c2_bm_bist``  512     SADs of columns 2b and 2b+1 of one
+                                                                   row of one candidate
+``u_strip_rows``,     ``RM_IHPSG13_1P_256x64_c2_bm_bist``  256     strip SADs of one candidate, PU
+``u_strip_columns``                                                pair and lane
+``u_merge_cost``      ``RM_IHPSG13_2P_512x32_c2_bm_bist``  512     as in the block
+``u_motion_line``     ``RM_IHPSG13_1P_512x32_c2_bm_bist``  512     as in the block
+``u_decision_queue``  ``RM_IHPSG13_2P_256x32_c2_bm_bist``  256     as in the block
+====================  ===================================  ======  ==================================
+
+A grid-bank address is {half, candidate, row}, with five candidate bits
+above 16 candidates. Each half holds 32 candidate slots of 8 rows, so the
+current CTU (read half) and the next (fill half) take 2 x 20 x 8 = 320 of the
+512 words. A strip-store address is {candidate, PU pair, lane}, with six
+candidate bits above 16, so 80 of the 256 words hold one CTU. The strip
+stores hold only the current CTU, because phase 2 ends before the next
+CTU's phase 1 writes them.
+
+14.2 Cycle budget
+-----------------
+
+By section 5 the steady state is ``11 N + 7 * 21 + 10`` cycles per CTU,
+377 at ``N`` = 20, against the 450 required. The derivative's workload run
+measures 384 cycles per CTU on the RTL (sign-off bench), 7 above the steady
+state, as the block measures 292 against 289 at 12 candidates. The merge
+loop keeps its 7 cycles per CU (section 5.1).
+
+14.3 Outline
+------------
+
+The outline follows the rule of section 7.1 from the derivative's own
+synthesis, whose figures are given below (floorplan stage report, run 1 of
+the derivative's run record).
+
+=============================================  ===================
+Quantity                                       Value
+=============================================  ===================
+Standard cells (planned 42,000)                43,840
+Standard-cell area with scan flops             1,129,894 um2
+Macro area (nine SRAMs)                        1,115,598 um2
+Core area less keep-out                        4,249,508 um2
+Utilization by the rule of section 7.1         52.8%
+Die                                            2534.9 x 1810.6 um
+Die area (locked window 4.40 to 4.62 mm2)      4.590 mm2
+Keep-out side                                  507.4 um
+=============================================  ===================
+
+14.4 Macros
+-----------
+
+The macros keep the block's arrangement of section 7.2, so that the data
+flow runs from the west edge's ``sad_`` pins through the grid banks and the
+lane band to the compare and merge logic, and on to the east edge. The
+floorplan script derives every place from the macro sizes. The 512-word
+banks are 219.8 um tall (137.0 um at 256 words), so the lane band of 260 um
+now lies 490 um below the north edge, and the taller strip stores
+(118.8 um against 64.4 um) move the column strip store and the merge-cost
+table down with it. The keep-out of 507.4 um still leaves the west column
+above it, and the south row starts at its east edge.
+
+====================  ======  ===================  ====================================
+Macro                 Orient  Lower left, um       Place
+====================  ======  ===================  ====================================
+``u_grid_bank0``      R0      108.96, 1579.20      north edge, west of the bank channel
+``u_grid_bank1``      R0      964.32, 1579.20      north edge, east of the bank channel
+``u_grid_bank2``      MX      108.96, 1099.56      below bank 0, lane band between
+``u_grid_bank3``      MX      964.32, 1099.56      below bank 1, lane band between
+``u_strip_columns``   R0      10.08, 978.18        under bank 2, east edges in line
+``u_merge_cost``      R0      964.32, 877.38       under bank 3
+``u_motion_line``     R0      1669.92, 1607.76     north edge, east of bank 1
+``u_strip_rows``      MX      516.96, 11.34        south edge, east of the keep-out
+``u_decision_queue``  MX      1381.44, 11.34       south edge, east of the ``clk`` gap
+====================  ======  ===================  ====================================
+
+The bank channel is 169.8 um. The north row ends at 2086.6 um, 448 um short
+of the east edge, which leaves the collocated pin corner free, and the south
+row ends at 2084.3 um.
+
+14.5 SRAM clock plan
+--------------------
+
+The 512-word banks give their read data 6.922 ns after the clock at the slow
+corner with the late derate (6.592 ns in Liberty), 1.3 ns later than the
+256-word macro. With the enable mux in front of the capture register
+(0.198 ns), its setup (0.325 ns) and the uncertainty (0.25 ns), a bank
+read needs 7.695 ns of the 8.333 ns period with ideal clocks (bank 1's
+routed path at the slow corner), and every
+picosecond by which the bank is clocked before its capture registers adds
+to that slack.
+
+The derivative takes the block's plan of section 6.1 unchanged: each SRAM
+is clocked earlier than where the tree first hangs it, by at most the skew
+budget of 0.40 ns below the latest register, through an ``sg13g2_buf_8`` on
+the ungated tree net nearest that target within 500 um of its pins. Routed,
+the grid banks are clocked 0.19 to 0.35 ns before their registers at the
+slow corner, and their reads keep 0.69 to 0.84 ns of setup slack.
+
+The plan of the 133 MHz grade's merge-cost table (section 6.2) was tried on
+the four banks and not kept: hung on their nearest taps with their capture
+registers, banks 0 and 1 came 0.17 to 0.18 ns after those registers,
+because taps 5 and 13 carry eight pad buffers each, and the reads fell to
+0.49 ns (run 3 of the derivative's run record). A read-capture stage in the
+derivative's own file set was not needed. The arrivals and the slack on both
+sides are given in the derivative's run record (``make macro-clock`` on the
+derivative).
+
+14.6 Scan and spares
+--------------------
+
+Scan follows section 9: eight chains, six on ``clk`` and two on ``ms_clk``,
+balanced within their domain, with the spare flops in the chains of their
+domain. Spares follow section 11 on the derivative's own lattice: clusters
+on a 185 um diamond lattice, one for each register left beyond it and one
+at each SRAM's pin edge, with the spare area at most 2% of the
+standard-cell area and every register within 200 um of a whole cluster of
+its domain.
