@@ -306,7 +306,7 @@ cases:
 # ---- Broken chain -----------------------------------------------------------
 
 CHAIN_BREAK_DIR     := $(BUILD_DIR)/chain-break
-CHAIN_BREAK_DESIGNS ?= design.json design_a1.json design_133.json
+CHAIN_BREAK_DESIGNS ?= design.json design_a1.json design_133.json design_c20.json
 CHAIN_BREAK_FAULTS  := chain_flag_stuck1 chain_no_break chain_no_raster chain_no_picture
 
 .PHONY: chain-break chain-break-fault
