@@ -279,8 +279,8 @@ SIGNOFF_JOBS ?= 4
 
 signoff:
 	$(MAKE) --no-print-directory layouts
-	$(MAKE) --no-print-directory base-signoff eco-signoff a1-signoff eco-a1-signoff grade-133-signoff \
-	    grade-133-eco-signoff c20-signoff
+	$(MAKE) --no-print-directory c20-signoff base-signoff eco-signoff a1-signoff eco-a1-signoff \
+	    grade-133-signoff grade-133-eco-signoff
 
 layouts:
 	$(MAKE) --no-print-directory final gds
