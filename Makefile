@@ -557,6 +557,7 @@ mutant-proofs:
 	tests/proofs/run_proof.sh m03_collocated_use none $(PROOF_DIR) proved
 	tests/proofs/run_proof.sh m19_cost_a_hold tests/mutants/m19_cost_a_hold_bit10.patch $(PROOF_DIR) proved
 	tests/proofs/run_proof.sh m19_cost_a_use none $(PROOF_DIR) proved
+	tests/proofs/run_proof.sh m24_cost_b_use none $(PROOF_DIR) proved
 
 # The same harness must find the difference of a mutant that shows
 mutant-proofs-fault:
@@ -566,6 +567,7 @@ mutant-proofs-fault:
 	tests/proofs/run_proof.sh fault_group_found tests/mutants/fault_group_found.patch $(PROOF_DIR) differs
 	tests/proofs/run_proof.sh fault_cost_a_bit10 tests/probes/fault_cost_a_bit10.patch $(PROOF_DIR) differs
 	tests/proofs/run_proof.sh fault_cost_a_late tests/mutants/fault_cost_a_late.patch $(PROOF_DIR) differs
+	tests/proofs/run_proof.sh fault_cost_b_unread tests/mutants/fault_cost_b_unread.patch $(PROOF_DIR) differs
 
 
 # ---- Clock plan and hold cells ------------------------------------------------
