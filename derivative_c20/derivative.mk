@@ -68,7 +68,7 @@ c20-checks: c20
 	    macro-clock-fault path-classes synth-units
 	python3 scripts/check_cells.py --planned 42000 $(C20_BUILD)/synth/synth.v
 
-# Proofs of the derivative's mutation survivors 12, 19 and 25, on its file
+# Proofs of the derivative's mutation survivors 12, 19, 24 and 25, on its file
 # set at 20 candidates. Its draw sets mutant 3 aside, so the block's proofs
 # of survivor 3 are not run here.
 c20_proof = PROOF_DESIGN=design_c20.json PROOF_CANDIDATES=20 tests/proofs/run_proof.sh
@@ -79,6 +79,7 @@ c20-mutant-proofs:
 	$(c20_proof) m25_read_busy tests/mutants/m25_read_busy.patch $(C20_BUILD)/proofs proved
 	$(c20_proof) m19_cost_a_hold tests/mutants/m19_cost_a_hold_bit10.patch $(C20_BUILD)/proofs proved
 	$(c20_proof) m19_cost_a_use none $(C20_BUILD)/proofs proved
+	$(c20_proof) m24_cost_b_use none $(C20_BUILD)/proofs proved
 
 # The derivative through placement, with the floorplan check and its fault,
 # the equivalence of its placed netlist and the early sign-off on its DEF
