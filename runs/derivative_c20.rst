@@ -158,3 +158,79 @@ The GDS merge had failed silently before this release: streamed without
 the 256x64 macro's views, the derivative's DEF gave no GDS and a zero exit,
 because the layout viewer drops a script's ``sys.exit``. The merge now
 fails with status 1, and was seen to do so on that input.
+
+6 Sign-off
+----------
+
+Sign-off run ``partition_engine_c20`` was made on run 2's layout in the
+working tree at commit 3eab807's inputs on 2026-12-25, with ``--record``,
+which wrote the derivative's 14 figures to ``runs/signoff.csv``. It took
+3,598 s at ``-j 4``; its largest process held 7.9 GB. Its verdict and the
+lines of its longest checks were:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 1556 s
+   PASS  routing      6 of 6 items passed, 1994 s
+   PASS  ir           2 of 2 items passed, 2126 s
+   PASS  macros       19 of 19 items passed, 2163 s
+   PASS  gatesim      24 of 24 items passed, 2592 s
+   PASS  drc          3 of 3 items passed, 3021 s
+   PASS  mutants      2 of 2 items passed, 3036 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS partition_engine_c20: 31 passed; not applicable: frozen, levels, record
+
+Its figures are given below, with the check that gave each.
+
+=============================================  ========================  ==============
+Figure                                         Value                     Check
+=============================================  ========================  ==============
+Setup slack, slow, ``func``                    +0.690 ns                 slack
+Hold slack, fast, both modes                   +0.032 ns                 slack
+Shift setup at 25 MHz                          +20.60 ns                 slack
+Cycles per CTU, workload                       384                       bench, goals
+Synthesized standard cells                     43,840                    size
+Die area                                       4,589,700 um2             goals
+Cell area, spares included                     1,286,564 um2             placement
+Power, workload, typical corner                61.61 mW                  power
+Static IR drop, VDD and VSS                    0.109%, 0.082%            ir
+Mutants caught, all and control                26 of 30, 18 of 20        mutants
+=============================================  ========================  ==============
+
+The clock-tree buffers and clock gates draw 14.00 mW of the 61.61 mW (the
+sum of the power check's per-instance power over them). There is no power
+or area target at 20 candidates. The worst paths of each clock, from the
+run's path reports (``scripts/worst_paths.py``), are:
+
+::
+
+   setup, slow   clk     +0.690  u_grid_bank1 B_DOUT[5] -> u_grid_bank1.b_rdata[5]
+                 clk     +0.691  u_grid_bank1 B_DOUT[6] -> u_grid_bank1.b_rdata[6]
+                 clk     +0.692  u_grid_bank1 B_DOUT[7] -> u_grid_bank1.b_rdata[7]
+                 ms_clk  +4.099  u_front_end.u_framer.cmd_ready -> cmd_ready
+                 ms_clk  +4.211  u_front_end.u_framer.sad_ready -> sad_ready
+                 ms_clk  +4.230  scan_in[6] -> spare_c18_flop_ms_clk
+   hold, fast    clk     +0.032  u_sad_tree.strip_columns_q[17] -> u_strip_columns A_DIN
+                 clk     +0.035  u_sad_tree.strip_columns_q[2] -> u_strip_columns A_DIN
+                 clk     +0.036  u_sad_tree.cost_b_sad[14] -> u_merge_cost B_DIN
+                 ms_clk  +0.033  sad_data[59] -> u_front_end.u_framer.sad_data_q[59]
+                 ms_clk  +0.044  sad_data[86] -> u_front_end.u_framer.sad_data_q[86]
+                 ms_clk  +0.044  sad_data[27] -> u_front_end.u_framer.sad_data_q[27]
+
+The grid-bank reads limit the derivative, as the review expected, but with
+0.69 ns to spare. Hold at the fast corner is thin at the SRAM inputs and
+the SAD input registers (+0.032 ns), where hold repair aims at 0.02 ns of
+margin.
+
+7 Seen and left
+---------------
+
+- Hold at the fast corner is +0.032 ns, against +0.045 ns in the
+  12-candidate block. The repair margin was not raised.
+- The ``clk`` skew is 0.555 ns routed, 0.045 ns under the limit, and the
+  insertion delay on placement estimates after the tree (2.638 ns) came
+  near the 2.7 ns limit; routed, it is 2.488 ns.
+- Hold cells number 1,636, above the 12-candidate block's 1,270 limit,
+  which does not apply to the derivative.
+- The use proofs of survivors 19 and 24 hold with ``scan_en`` at 0 only,
+  as in the block (testbench notes, section 14).
