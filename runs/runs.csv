@@ -47,3 +47,6 @@ grade_133 run 8,2026-12-24,working tree before df3e813,final views,0.059,3.52,,0
 grade_133 run 9,2026-12-24,df3e813,final views,0.128,3.62,,0.04,0,,,"merge-cost budget 0.42 ns; sign-off --only: setup +0.130, power 56.01 mW, clock 13.82 mW over the 55.5 mW budget"
 grade_133 run 10,2026-12-24,working tree before a02086e,final views,0.104,3.50,,0.02,0,,,"no sg13g2_buf_8 in the trees: ms_clk insertion 2.672 ns against 2.7"
 grade_133 run 11,2026-12-24,a02086e,final views,0.241,3.58,,0.03,0,,,"register clusters on sg13g2_buf_2 and _4: sign-off --only setup +0.234, hold +0.018, 54.47 mW, clock 12.36 mW"
+derivative_c20 run 1,2026-12-25,working tree before f604218,place,0.51,,0.00,,,,2330129,"43,840 cells; die 2534.9 x 1810.6 um at 52.8%; no class under 0.42 ns, grid-bank reads +0.506 to +0.533"
+derivative_c20 run 2,2026-12-25,f604218,final views,0.69,3.99,,0.03,0,0,2402162,"block's SRAM clock plan: clk skew 0.555 ns, insertion 2.488 ns; sign-off PASS (setup +0.690, hold +0.032, 61.61 mW)"
+derivative_c20 run 3,2026-12-25,working tree at f604218 with trial settings,final views,0.49,4.01,,0.04,0,0,,"grid banks on their taps with their capture registers: banks 0 and 1 0.18 ns late, not kept"
