@@ -40,6 +40,19 @@ since the project commits no GDS. The grade's base layout is drawn below
 .. image:: layout_133.png
    :width: 720
 
+The 20-candidate derivative is a block of its own for another product: A1's
+function at ``CANDIDATES`` = 20 and 120 MHz, with the base revision's pin
+edges and budgets on its own outline of 2534.88 x 1810.62 um and a
+507.36 um keep-out (specification, section 14). ``make handoff`` gathers
+its views in ``build/handoff/derivative_c20/base``, and its LEF and Liberty
+are committed in ``views/c20``. Its pins lie on the same edges in the same
+order as the base revision's, at offsets of its own, and its supply straps
+follow the block's pitch on TopMetal1. The layout is drawn below (``make
+doc-c20-pictures``).
+
+.. image:: layout_c20.png
+   :width: 720
+
 Each revision folder holds the files listed below. The corners are slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The fast
 views take the kit's SRAM views at -55 C, which is the only fast SRAM
@@ -366,29 +379,33 @@ The points below were seen and left as they are.
 
 The folders of the project are listed below.
 
-================  ============================================================
-Folder            Contents
-================  ============================================================
-``rtl/``          Verilog RTL, one module per file (the frozen RTL, revision A0)
-``rtl_a1/``       The four RTL files that revision A1 changes
-``tb/``           Top-level testbench and its documentation
-``model/``        Reference model and case generator (Python)
-``tests/``        Generated cases, fault inputs, unit benches, model tests
-``constraints/``  SDC by mode (``func.sdc``, ``shift.sdc``)
-``flow/``         Layout stages and their settings
-``eco/``          Constraints and stage of the ECO revision
-``metal/``        Stage and settings of the metal-only revision A1
-``grade_133/``    Constraints, differing settings and make targets of the
-                  133 MHz grade
-``scripts/``      The project's own checks
-``signoff/``      Sign-off configurations, locked limits and open items
-``tools/``        Synthesis script, tool command lines and notes
-``doc/``          Specification, interface, integration notes, design review
-``views/``        Committed LEF and Liberty of each revision
-                  (``views/grade_133/`` for the 133 MHz grade)
-``runs/``         Run table and records of the runs that decided something
-================  ============================================================
+====================  ============================================================
+Folder                Contents
+====================  ============================================================
+``rtl/``              Verilog RTL, one module per file (the frozen RTL, revision A0)
+``rtl_a1/``           The four RTL files that revision A1 changes
+``tb/``               Top-level testbench and its documentation
+``model/``            Reference model and case generator (Python)
+``tests/``            Generated cases, fault inputs, unit benches, model tests
+``constraints/``      SDC by mode (``func.sdc``, ``shift.sdc``)
+``flow/``             Layout stages and their settings
+``eco/``              Constraints and stage of the ECO revision
+``metal/``            Stage and settings of the metal-only revision A1
+``grade_133/``        Constraints, differing settings and make targets of the
+                      133 MHz grade
+``derivative_c20/``   Differing settings and make targets of the derivative
+``scripts/``          The project's own checks
+``signoff/``          Sign-off configurations, locked limits and open items
+``tools/``            Synthesis script, tool command lines and notes
+``doc/``              Specification, interface, integration notes, design review
+``views/``            Committed LEF and Liberty of each revision
+                      (``views/grade_133/`` for the 133 MHz grade,
+                      ``views/c20/`` for the derivative)
+``runs/``             Run table and records of the runs that decided something
+====================  ============================================================
 
 ``design.json`` describes revision A0 for sign-off, ``design_a1.json``
 revision A1, whose bench runs carry ``+revision=a1``, and
-``design_133.json`` the 133 MHz grade, which is A1's RTL at 7.5 ns.
+``design_133.json`` the 133 MHz grade, which is A1's RTL at 7.5 ns, and
+``design_c20.json`` the derivative, whose top ``rtl_c20/partition_engine.v``
+is written from A1's and whose bench reads ``tests/cases_c20``.
