@@ -251,10 +251,13 @@ R7-1   The README had grown to about 500 lines,  low       The README holds the 
        tables and build accounts                           column per layout of the latest release,
                                                            the commands and the tools; the history
                                                            moved to the run records
-R7-2   ``make signoff`` from a clean checkout    medium    Each proof has 2,400 s by default; the      Run record of release 1.4: the build with
-       of 1.3 stopped twice on survivor 19's               README gives the release build's ``-j``     the committed defaults, its times and
-       900 s proof bound, and one run was                  from the measured memory of a sign-off      memory
-       killed for memory with three at once                run
+R7-2   ``make signoff`` from a clean checkout    medium    Each proof has 2,400 s by default, and the  Run record of release 1.4, section 1:
+       of 1.3 stopped twice on survivor 19's               README gives two sign-off targets at a      not fixed. The 1.4 build stopped again on
+       900 s proof bound, and one run was                  time by the measured memory of a run. The   survivor 19's use proof, past 2,400 s at
+       killed for memory with three at once                proof's time depends on the prover's time   20 candidates and on A0, while CI proved
+                                                           slices, so a bound cannot make it           the same model in 421 s; open item
+                                                           reproducible; one proof per assertion is
+                                                           the next fix
 R7-3   The 133 MHz grade's rows of the record    low       The derivative's rows are written by the    ``runs/signoff.csv``; README, section 1
        were copied by hand from working runs               record option; the README names the rows
                                                            that were copied and their runs
