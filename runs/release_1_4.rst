@@ -49,20 +49,21 @@ The verdicts of the release runs are given below, with the time each took.
 Two ran at a time. The ordinary runs of ``make signoff`` were not made
 (section 1).
 
-====================================  =======  =========================================
+====================================  =======  ========================================
 Run                                   Time     Verdict
-====================================  =======  =========================================
+====================================  =======  ========================================
 ``release-partition_engine_c20``      2,033 s  SIGNOFF PASS, 32 passed
 ``release-partition_engine``          1,821 s  SIGNOFF FAIL, 31 passed; failed: mutants
-``release-partition_engine_eco``      --       not finished when this record was written
-``release-partition_engine_a1``       --       not finished when this record was written
-``release-partition_engine_eco_a1``   --       not finished when this record was written
-``release-partition_engine_133``      --       not finished when this record was written
-``release-partition_engine_133_eco``  --       not finished when this record was written
-====================================  =======  =========================================
+``release-partition_engine_eco``      1,708 s  SIGNOFF FAIL, 32 passed; failed: mutants
+``release-partition_engine_a1``       1,738 s  SIGNOFF FAIL, 32 passed; failed: mutants
+``release-partition_engine_eco_a1``   1,715 s  SIGNOFF FAIL, 32 passed; failed: mutants
+``release-partition_engine_133``      1,751 s  SIGNOFF FAIL, 31 passed; failed: mutants
+``release-partition_engine_133_eco``  1,882 s  SIGNOFF FAIL, 32 passed; failed: mutants
+====================================  =======  ========================================
 
-The six 12-candidate configurations fail on the mutation check alone, as
-in 1.3: the check was tried again with sign-off 1.6d, drew the same 30
+Every run passed the lock, rebuilt and record checks. The six
+12-candidate configurations fail on the mutation check alone, as in 1.3
+(``fail all: 83.333 % (at least 85), 25 of 30 caught`` in each): the check was tried again with sign-off 1.6d, drew the same 30
 mutants and left the same five survivors, and the 'tool:' rows of
 ``signoff/pending`` hold. The release bars allow no open item. The
 derivative's draw sets mutant 3 aside and catches 26 of 30, so its release
@@ -107,8 +108,8 @@ The build's own load, and what it gave, are summarized below.
   survivor 19's hold proof in 0 to 1 s, and survivor 19's use proof past
   2,400 s on both A0 and the derivative (section 1). CI's run of the same
   hour took 422 s for A0's.
-- Release runs: 1,821 s (A0 base) and 2,033 s (derivative) for the first
-  pair; the times of the others are in section 2.
+- Release runs: 1,708 to 2,033 s each, two at a time, all seven in
+  2 h (03:57 to 05:56).
 - Memory: the machine's used memory, sampled every 10 s, peaked at
   25.9 GB with two release runs and their DRC decks at once, and at
   20.5 GB with the derivative's ordinary run, a CI run and proofs. The
