@@ -46,7 +46,7 @@ the next release must try (section 6).
 ==========
 
 The verdicts of the release runs are given below, with the time each took.
-Two ran at a time. The ordinary runs of ``make signoff`` were not made
+Two ran at a time. ``make signoff`` stopped before its own sign-off runs
 (section 1).
 
 ====================================  =======  ========================================
@@ -60,6 +60,18 @@ Run                                   Time     Verdict
 ``release-partition_engine_133``      1,751 s  SIGNOFF FAIL, 31 passed; failed: mutants
 ``release-partition_engine_133_eco``  1,882 s  SIGNOFF FAIL, 32 passed; failed: mutants
 ====================================  =======  ========================================
+
+Once the release runs had freed the slots, the sign-off commands of the
+derivative's and the base's make targets were run in the clone by hand,
+with the same arguments as their recipes, so that 1.4 has ordinary runs of
+both. The other five ordinary runs were not made.
+
+=====================================  =======  ==========================================
+Run                                    Time     Verdict
+=====================================  =======  ==========================================
+``partition_engine_c20``               3,358 s  SIGNOFF PASS, 32 passed
+``partition_engine``                   2,730 s  SIGNOFF OPEN, 31 passed; open: mutants
+=====================================  =======  ==========================================
 
 Every run passed the lock, rebuilt and record checks. The six
 12-candidate configurations fail on the mutation check alone, as in 1.3
@@ -203,6 +215,7 @@ ms_clk  +0.044    sad_data[27]                    u_front_end.u_framer.sad_data_
 
 - ``make signoff`` does not run through: survivor 19's use proof passed
   its 2,400 s bound twice in this build (section 1). R7-2 of the design
-  review stays open, and the ordinary runs of 1.4 were not made.
+  review stays open. Only the derivative's and the base's ordinary runs
+  were made, by hand, after the release runs.
 - The six 12-candidate configurations are not signed off (mutation check,
   'tool:' rows).
