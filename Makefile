@@ -270,30 +270,104 @@ final-checks-fault: scan-sim-final-fault xcheck-final-fault check-floorplan-fina
 early: $(PLACE_DB)
 	signoff run signoff/partition_engine.toml --early $(PLACE_DEF)
 
-# Every layout is built first, each revision by a make of its own since it
-# starts from the routed database of the one before. The seven sign-off runs
-# then go side by side under -j.
-SIGNOFF_JOBS ?= 4
+# ---- Sign-off build ---------------------------------------------------------
 
-.PHONY: layouts base-signoff
+# make signoff: every layout, then the files and hand-off views that the
+# sign-off runs read, then three streams side by side: the seven sign-off
+# runs, the own checks and the own proofs. A sign-off run waits only on the
+# files that it reads, never on the own checks, since its verdict does not
+# depend on them. Each stream is a make -k, and scripts/build_driver.py
+# goes on after any failure, logs the timeline and memory under
+# $(BUILD_LOG)/signoff, and ends non-zero with the failed targets, proofs
+# and verdicts in its last lines. make release-signoff does the same for the
+# seven release runs. The streams share no build folder: the sign-off runs
+# evaluate no layout target, and the proofs have work folders of their own.
+#
+# Parallelism, from the figures of runs/release_1_5.rst (section 3): two
+# sign-off runs side by side at 7 cores each, one own-check target and two
+# proof targets at a time, on the 15 cores and 47 GB of the machine of record.
+SIGNOFF_JOBS     ?= 7
+SIGNOFF_PARALLEL ?= 2
+CHECK_PARALLEL   ?= 1
+PROOF_PARALLEL   ?= 2
+LAYOUT_THREADS   ?= 8
+SIGNOFF_ARGS     ?=
+BUILD_LOG        ?= build/log
+
+SIGNOFF_RUNS     := c20-signoff-run base-signoff-run eco-signoff-run a1-signoff-run eco-a1-signoff-run \
+                    grade-133-signoff-run grade-133-eco-signoff-run
+RELEASE_RUNS     := $(SIGNOFF_RUNS:-signoff-run=-release-run)
+OWN_CHECKS       := c20-own-checks base-own-checks eco-own-checks a1-own-checks eco-a1-own-checks \
+                    grade-133-own-checks grade-133-eco-own-checks
+OWN_PROOFS       := mutant-proofs mutant-proofs-fault a1-mutant-proofs grade-133-mutant-proofs c20-mutant-proofs
+
+stream = $(MAKE) --no-print-directory -k --output-sync=line THREADS=$(LAYOUT_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
+
+.PHONY: layouts layouts-a0 signoff-inputs signoff-runs release-runs own-checks own-proofs release-signoff \
+        base-signoff base-signoff-run base-release-run base-own-checks
 
 signoff:
-	$(MAKE) --no-print-directory layouts
-	$(MAKE) --no-print-directory c20-signoff base-signoff eco-signoff a1-signoff eco-a1-signoff \
-	    grade-133-signoff grade-133-eco-signoff
+	python3 scripts/build_driver.py --out $(BUILD_LOG)/signoff --monitor \
+	    'layouts-a0=$(stream) layouts-a0' \
+	    'layouts-133=$(stream) grade-133-eco' \
+	    'layouts-c20=$(stream) c20' \
+	    'inputs=$(stream) signoff-inputs' \
+	    'runs=$(stream) -j$(SIGNOFF_PARALLEL) signoff-runs SIGNOFF_ARGS="$(SIGNOFF_ARGS) --record" & checks=$(stream) -j$(CHECK_PARALLEL) own-checks & proofs=$(stream) -j$(PROOF_PARALLEL) own-proofs'
 
-layouts:
-	$(MAKE) --no-print-directory final gds
-	$(MAKE) --no-print-directory eco-views eco-gds a1-synth
-	$(MAKE) --no-print-directory a1-views a1-gds eco-a1-views eco-a1-gds
+release-signoff:
+	python3 scripts/build_driver.py --out $(BUILD_LOG)/release --monitor \
+	    'release=$(stream) -j$(SIGNOFF_PARALLEL) release-runs' \
+	    'hashes=$(stream) layout-hashes-check layout-hashes-check-fault'
+
+# Hashes of each layout's DEF, GDS (dates aside) and committed views: the
+# record of the last release, and the check of a build against it. The
+# check must fail a record with one hash changed.
+LAYOUT_HASHES := runs/layout_hashes.csv
+
+.PHONY: layout-hashes layout-hashes-check layout-hashes-check-fault
+
+layout-hashes:
+	python3 scripts/layout_hashes.py write $(LAYOUT_HASHES)
+
+layout-hashes-check:
+	python3 scripts/layout_hashes.py check $(LAYOUT_HASHES)
+
+layout-hashes-check-fault:
+	@mkdir -p $(BUILD_LOG)
+	awk -F, 'BEGIN { OFS = "," } $$1 == "partition_engine_c20" && $$2 == "def" \
+	    { first = substr($$4, 1, 1); $$4 = (first == "0" ? "1" : "0") substr($$4, 2) } { print }' \
+	    $(LAYOUT_HASHES) > $(BUILD_LOG)/layout_hashes_fault.csv
+	@! cmp -s $(LAYOUT_HASHES) $(BUILD_LOG)/layout_hashes_fault.csv || { echo "the fault record equals the record"; exit 1; }
+	@if python3 scripts/layout_hashes.py check $(BUILD_LOG)/layout_hashes_fault.csv > $(BUILD_LOG)/layout_hashes_fault.log; then \
+	    echo "the hash check passed a record with one hash changed"; exit 1; fi
+	@grep '^FAIL' $(BUILD_LOG)/layout_hashes_fault.log
+	@echo "the hash check failed the changed record as expected"
+
+layouts: layouts-a0
 	$(MAKE) --no-print-directory grade-133-eco
 	$(MAKE) --no-print-directory c20
 
+# The ECO starts from the routed base, and each A1 from its A0, so each is
+# made by a make of its own.
+layouts-a0:
+	$(MAKE) --no-print-directory final gds
+	$(MAKE) --no-print-directory eco-views eco-gds a1-synth
+	$(MAKE) --no-print-directory a1-views a1-gds eco-a1-views eco-a1-gds
+
+
 # Sign-off of the routed base reads the synthesized netlist, the final DEF and
-# the merged GDS, as its configuration names them.
-base-signoff: $(NETLIST) $(FINAL_DEF) $(GDS) $(VIEWS) $(MODELS) $(TIMING) final-checks final-checks-fault \
-              mutant-proofs mutant-proofs-fault chain-break chain-break-fault
-	signoff run signoff/partition_engine.toml -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
+# the merged GDS, as its configuration names them. X-signoff builds what a
+# run reads and runs it; X-signoff-run and X-release-run only run it.
+BASE_SIGNOFF_NEEDS = $(NETLIST) $(FINAL_DEF) $(GDS) $(VIEWS) $(MODELS) $(TIMING) handoff-base
+base_signoff = signoff run signoff/partition_engine.toml $(1) -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
+
+base-signoff: $(BASE_SIGNOFF_NEEDS)
+	$(call base_signoff,$(SIGNOFF_ARGS))
+base-signoff-run:
+	$(call base_signoff,$(SIGNOFF_ARGS))
+base-release-run:
+	$(call base_signoff,--release --out build/signoff/release-partition_engine)
+base-own-checks: final-checks final-checks-fault chain-break chain-break-fault
 
 include tools/checks.mk
 
@@ -504,10 +578,19 @@ eco-final-checks-fault: eco-scan-sim-fault eco-xcheck-fault eco-check-floorplan-
 
 # Sign-off of the ECO revision reads the base's synthesized netlist and
 # routed DEF, and the ECO's final DEF and GDS.
-eco-signoff: $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_VIEWS) $(ECO_MODELS) $(ECO_TIMING) eco-check eco-check-fault eco-equiv \
-             eco-final-checks eco-final-checks-fault
-	signoff run signoff/partition_engine_eco.toml -D base=$(ECO_BASE_DIR) -D eco=$(ECO_DIR) -D handoff=$(HANDOFF_DIR) \
-	    -j $(SIGNOFF_JOBS)
+ECO_SIGNOFF_NEEDS = $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_VIEWS) $(ECO_MODELS) $(ECO_TIMING) handoff-eco
+eco_signoff = signoff run signoff/partition_engine_eco.toml $(1) -D base=$(ECO_BASE_DIR) -D eco=$(ECO_DIR) \
+    -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
+
+.PHONY: eco-signoff-run eco-release-run eco-own-checks
+
+eco-signoff: $(ECO_SIGNOFF_NEEDS)
+	$(call eco_signoff,$(SIGNOFF_ARGS))
+eco-signoff-run:
+	$(call eco_signoff,$(SIGNOFF_ARGS))
+eco-release-run:
+	$(call eco_signoff,--release --out build/signoff/release-partition_engine_eco)
+eco-own-checks: eco-check eco-check-fault eco-equiv eco-final-checks eco-final-checks-fault
 
 include tools/eco.mk
 
@@ -547,27 +630,41 @@ PROOF_DIR := $(BUILD_DIR)/proofs
 
 .PHONY: mutant-proofs mutant-proofs-fault
 
+# $(call proof_set,DESIGN,CANDIDATES,FOLDER,LIST,EXPECT): each NAME:PATCH of
+# LIST by tests/proofs/run_proof.sh on the file set of DESIGN (rtl/ when
+# empty), at CANDIDATES candidates when given. Every proof of the set runs,
+# and the set fails if any of them failed.
+proof_set = status=0; $(foreach proof,$(4),\
+    $(if $(1),PROOF_DESIGN=$(1)) $(if $(2),PROOF_CANDIDATES=$(2)) tests/proofs/run_proof.sh \
+    $(word 1,$(subst :, ,$(proof))) $(word 2,$(subst :, ,$(proof))) $(3) $(5) || status=1;) exit $$status
+
 # Survivors of the mutation check that an own unit proof settles as equal,
-# with the use of each changed net proved on its enclosing unit
+# with the use of each changed net proved on its enclosing unit: survivors 3,
+# 12, 19, 24 and 25 of the 12-candidate draw
+PROOFS_12 := m12_previous_x_reset:tests/mutants/m12_previous_x_reset.patch \
+             m25_read_busy:tests/mutants/m25_read_busy.patch \
+             m03_collocated_word4:tests/mutants/m03_collocated_word4.patch \
+             m03_collocated_use:none \
+             m19_cost_a_hold:tests/mutants/m19_cost_a_hold_bit10.patch \
+             m19_cost_a_use:none \
+             m24_cost_b_use:none
+
+# The same harness must find the difference of a mutant that shows.
+PROOF_FAULTS := fault_previous_x:tests/mutants/fault_previous_x.patch \
+                fault_collocated_word4:tests/mutants/fault_collocated_word4.patch \
+                fault_group_found:tests/mutants/fault_group_found.patch \
+                fault_cost_a_bit10:tests/probes/fault_cost_a_bit10.patch \
+                fault_cost_a_late:tests/mutants/fault_cost_a_late.patch \
+                fault_cost_b_unread:tests/mutants/fault_cost_b_unread.patch
+
+# On A0's file set (rtl/), which the base and ECO revisions read
 mutant-proofs:
 	@mkdir -p $(PROOF_DIR)
-	tests/proofs/run_proof.sh m12_previous_x_reset tests/mutants/m12_previous_x_reset.patch $(PROOF_DIR) proved
-	tests/proofs/run_proof.sh m25_read_busy tests/mutants/m25_read_busy.patch $(PROOF_DIR) proved
-	tests/proofs/run_proof.sh m03_collocated_word4 tests/mutants/m03_collocated_word4.patch $(PROOF_DIR) proved
-	tests/proofs/run_proof.sh m03_collocated_use none $(PROOF_DIR) proved
-	tests/proofs/run_proof.sh m19_cost_a_hold tests/mutants/m19_cost_a_hold_bit10.patch $(PROOF_DIR) proved
-	tests/proofs/run_proof.sh m19_cost_a_use none $(PROOF_DIR) proved
-	tests/proofs/run_proof.sh m24_cost_b_use none $(PROOF_DIR) proved
+	@$(call proof_set,,,$(PROOF_DIR),$(PROOFS_12),proved)
 
-# The same harness must find the difference of a mutant that shows
 mutant-proofs-fault:
 	@mkdir -p $(PROOF_DIR)
-	tests/proofs/run_proof.sh fault_previous_x tests/mutants/fault_previous_x.patch $(PROOF_DIR) differs
-	tests/proofs/run_proof.sh fault_collocated_word4 tests/mutants/fault_collocated_word4.patch $(PROOF_DIR) differs
-	tests/proofs/run_proof.sh fault_group_found tests/mutants/fault_group_found.patch $(PROOF_DIR) differs
-	tests/proofs/run_proof.sh fault_cost_a_bit10 tests/probes/fault_cost_a_bit10.patch $(PROOF_DIR) differs
-	tests/proofs/run_proof.sh fault_cost_a_late tests/mutants/fault_cost_a_late.patch $(PROOF_DIR) differs
-	tests/proofs/run_proof.sh fault_cost_b_unread tests/mutants/fault_cost_b_unread.patch $(PROOF_DIR) differs
+	@$(call proof_set,,,$(PROOF_DIR),$(PROOF_FAULTS),differs)
 
 
 # ---- Clock plan and hold cells ------------------------------------------------
@@ -689,3 +786,14 @@ doc-spare-picture: $(FINAL_DEF) $(A1_FINAL_DEF) scripts/spare_picture.py
 	$(PYTHON_EXE) scripts/spare_picture.py $(FINAL_DEF) $(DOC_BUILD)/spares.png --a1 $(A1_FINAL_DEF) \
 	    --used $$(cat $(A1_DIR)/route/spares_used.txt) --title "partition_engine, spare clusters, A0 base"
 	cp $(DOC_BUILD)/spares.png doc/
+
+# ---- Sign-off build, after every include ----------------------------------
+
+# Prerequisites are expanded as they are read, so these follow the files that
+# set each configuration's needs.
+signoff-inputs: $(BASE_SIGNOFF_NEEDS) $(ECO_SIGNOFF_NEEDS) $(A1_SIGNOFF_NEEDS) $(ECO_A1_SIGNOFF_NEEDS) \
+                $(GRADE_133_SIGNOFF_NEEDS) $(C20_SIGNOFF_NEEDS)
+signoff-runs: $(SIGNOFF_RUNS)
+release-runs: $(RELEASE_RUNS)
+own-checks: $(OWN_CHECKS)
+own-proofs: $(OWN_PROOFS)

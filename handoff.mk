@@ -51,11 +51,8 @@ handoff-eco: $(addprefix $(HANDOFF_ECO)/,$(HANDOFF_VIEWS)) $(HANDOFF_REPORTS)/ec
 handoff-a1: $(addprefix $(HANDOFF_A1)/,$(HANDOFF_VIEWS)) $(HANDOFF_REPORTS)/a1_models.rpt
 handoff-eco-a1: $(addprefix $(HANDOFF_ECO_A1)/,$(HANDOFF_VIEWS)) $(HANDOFF_REPORTS)/eco_a1_models.rpt
 
-# Sign-off compares the committed views with the ones built here.
-base-signoff: handoff-base
-eco-signoff: handoff-eco
-a1-signoff: handoff-a1
-eco-a1-signoff: handoff-eco-a1
+# Sign-off compares the committed views with the ones built here, so each
+# configuration's needs (the Makefile and metal.mk) hold its handoff-X.
 
 # ---- First lines ------------------------------------------------------------
 

@@ -201,17 +201,45 @@ a1-all: a1-views a1-gds a1-layers a1-layers-fault a1-spares a1-paths a1-paths-fa
 # ---- Sign-off ---------------------------------------------------------------
 
 # Each A1 is signed off against the resynthesised A1 RTL and its own A0.
-a1-signoff: $(A1_FINAL_DEF) $(A1_GDS) $(A1_MODELS) $(A1_TIMING) a1-layers a1-layers-fault a1-spares \
-            a1-paths a1-paths-fault a1-clock-report chain-break chain-break-fault
-	@test -f $(A1_NETLIST) || { echo "no $(A1_NETLIST): make a1-synth first"; exit 1; }
-	signoff run signoff/partition_engine_a1.toml -D base=$(BUILD_DIR) -D a1=$(A1_DIR) -D a1rtl=$(A1_BUILD_DIR) \
-	    -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
+A1_SIGNOFF_NEEDS = $(A1_FINAL_DEF) $(A1_GDS) $(A1_MODELS) $(A1_TIMING) handoff-a1
+ECO_A1_SIGNOFF_NEEDS = $(ECO_A1_FINAL_DEF) $(ECO_A1_GDS) $(ECO_A1_MODELS) $(ECO_A1_TIMING) handoff-eco-a1
+a1_netlist_test = @test -f $(A1_NETLIST) || { echo "no $(A1_NETLIST): make a1-synth first"; exit 1; }
+a1_signoff = signoff run signoff/partition_engine_a1.toml $(1) -D base=$(BUILD_DIR) -D a1=$(A1_DIR) -D a1rtl=$(A1_BUILD_DIR) \
+    -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
+eco_a1_signoff = signoff run signoff/partition_engine_eco_a1.toml $(1) -D eco=$(ECO_DIR) -D a1=$(ECO_A1_DIR) -D a1rtl=$(A1_BUILD_DIR) \
+    -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
 
-eco-a1-signoff: $(ECO_A1_FINAL_DEF) $(ECO_A1_GDS) $(ECO_A1_MODELS) $(ECO_A1_TIMING) eco-a1-layers eco-a1-spares \
-                eco-a1-paths eco-a1-clock-report
-	@test -f $(A1_NETLIST) || { echo "no $(A1_NETLIST): make a1-synth first"; exit 1; }
-	signoff run signoff/partition_engine_eco_a1.toml -D eco=$(ECO_DIR) -D a1=$(ECO_A1_DIR) -D a1rtl=$(A1_BUILD_DIR) \
-	    -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
+.PHONY: a1-signoff-run a1-release-run a1-own-checks eco-a1-signoff-run eco-a1-release-run eco-a1-own-checks \
+        a1-mutant-proofs
+
+a1-signoff: $(A1_SIGNOFF_NEEDS)
+	$(a1_netlist_test)
+	$(call a1_signoff,$(SIGNOFF_ARGS))
+a1-signoff-run:
+	$(a1_netlist_test)
+	$(call a1_signoff,$(SIGNOFF_ARGS))
+a1-release-run:
+	$(a1_netlist_test)
+	$(call a1_signoff,--release --out build/signoff/release-partition_engine_a1)
+a1-own-checks: a1-layers a1-layers-fault a1-spares a1-paths a1-paths-fault a1-clock-report chain-break \
+               chain-break-fault
+
+eco-a1-signoff: $(ECO_A1_SIGNOFF_NEEDS)
+	$(a1_netlist_test)
+	$(call eco_a1_signoff,$(SIGNOFF_ARGS))
+eco-a1-signoff-run:
+	$(a1_netlist_test)
+	$(call eco_a1_signoff,$(SIGNOFF_ARGS))
+eco-a1-release-run:
+	$(a1_netlist_test)
+	$(call eco_a1_signoff,--release --out build/signoff/release-partition_engine_eco_a1)
+eco-a1-own-checks: eco-a1-layers eco-a1-spares eco-a1-paths eco-a1-clock-report
+
+# The proofs that the A1 revisions' pending rows cite, on A1's file set
+# (design_a1.json): survivors 3, 12, 19, 24 and 25 of its draw.
+a1-mutant-proofs:
+	@mkdir -p $(A1_BUILD_DIR)/proofs
+	@$(call proof_set,design_a1.json,,$(A1_BUILD_DIR)/proofs,$(PROOFS_12),proved)
 
 # ---- Pictures ---------------------------------------------------------------
 

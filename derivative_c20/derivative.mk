@@ -71,15 +71,11 @@ c20-checks: c20
 # Proofs of the derivative's mutation survivors 12, 19, 24 and 25, on its file
 # set at 20 candidates. Its draw sets mutant 3 aside, so the block's proofs
 # of survivor 3 are not run here.
-c20_proof = PROOF_DESIGN=design_c20.json PROOF_CANDIDATES=20 tests/proofs/run_proof.sh
+PROOFS_C20 := $(filter-out m03_%,$(PROOFS_12))
 
 c20-mutant-proofs:
 	@mkdir -p $(C20_BUILD)/proofs
-	$(c20_proof) m12_previous_x_reset tests/mutants/m12_previous_x_reset.patch $(C20_BUILD)/proofs proved
-	$(c20_proof) m25_read_busy tests/mutants/m25_read_busy.patch $(C20_BUILD)/proofs proved
-	$(c20_proof) m19_cost_a_hold tests/mutants/m19_cost_a_hold_bit10.patch $(C20_BUILD)/proofs proved
-	$(c20_proof) m19_cost_a_use none $(C20_BUILD)/proofs proved
-	$(c20_proof) m24_cost_b_use none $(C20_BUILD)/proofs proved
+	@$(call proof_set,design_c20.json,20,$(C20_BUILD)/proofs,$(PROOFS_C20),proved)
 
 # The derivative through placement, with the floorplan check and its fault,
 # the equivalence of its placed netlist and the early sign-off on its DEF
@@ -109,9 +105,19 @@ c20-handoff-pins: c20-handoff
 
 # ---- Sign-off -------------------------------------------------------------------
 
-c20-signoff: c20-checks c20-handoff c20-mutant-proofs chain-break chain-break-fault
-	signoff run signoff/partition_engine_c20.toml -D c20=$(C20_BUILD) -D handoff=$(HANDOFF_DIR) \
-	    -j $(SIGNOFF_JOBS)
+C20_SIGNOFF_NEEDS = c20 c20-handoff
+c20_signoff = signoff run signoff/partition_engine_c20.toml $(1) -D c20=$(C20_BUILD) -D handoff=$(HANDOFF_DIR) \
+    -j $(SIGNOFF_JOBS)
+
+.PHONY: c20-signoff-run c20-release-run c20-own-checks
+
+c20-signoff: $(C20_SIGNOFF_NEEDS)
+	$(call c20_signoff,$(SIGNOFF_ARGS))
+c20-signoff-run:
+	$(call c20_signoff,$(SIGNOFF_ARGS))
+c20-release-run:
+	$(call c20_signoff,--release --out build/signoff/release-partition_engine_c20)
+c20-own-checks: c20-checks chain-break chain-break-fault
 
 # ---- Pictures -------------------------------------------------------------------
 

@@ -77,13 +77,36 @@ grade-133-handoff-pins: grade-133-handoff
 
 # ---- Sign-off ---------------------------------------------------------------
 
-grade-133-signoff: grade-133-checks grade-133-handoff chain-break chain-break-fault
-	signoff run signoff/partition_engine_133.toml -D grade=$(GRADE_133_BUILD) -D handoff=$(HANDOFF_DIR) \
-	    -j $(SIGNOFF_JOBS)
+GRADE_133_SIGNOFF_NEEDS = grade-133-handoff
+grade_133_signoff = signoff run signoff/partition_engine_133.toml $(1) -D grade=$(GRADE_133_BUILD) \
+    -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
+grade_133_eco_signoff = signoff run signoff/partition_engine_133_eco.toml $(1) -D base=$(GRADE_133_BUILD) \
+    -D eco=$(GRADE_133_BUILD)/eco -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
 
-grade-133-eco-signoff: grade-133-eco-checks grade-133-handoff
-	signoff run signoff/partition_engine_133_eco.toml -D base=$(GRADE_133_BUILD) -D eco=$(GRADE_133_BUILD)/eco \
-	    -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
+.PHONY: grade-133-signoff-run grade-133-release-run grade-133-own-checks grade-133-eco-signoff-run \
+        grade-133-eco-release-run grade-133-eco-own-checks grade-133-mutant-proofs
+
+grade-133-signoff: $(GRADE_133_SIGNOFF_NEEDS)
+	$(call grade_133_signoff,$(SIGNOFF_ARGS))
+grade-133-signoff-run:
+	$(call grade_133_signoff,$(SIGNOFF_ARGS))
+grade-133-release-run:
+	$(call grade_133_signoff,--release --out build/signoff/release-partition_engine_133)
+grade-133-own-checks: grade-133-checks chain-break chain-break-fault
+
+grade-133-eco-signoff: $(GRADE_133_SIGNOFF_NEEDS)
+	$(call grade_133_eco_signoff,$(SIGNOFF_ARGS))
+grade-133-eco-signoff-run:
+	$(call grade_133_eco_signoff,$(SIGNOFF_ARGS))
+grade-133-eco-release-run:
+	$(call grade_133_eco_signoff,--release --out build/signoff/release-partition_engine_133_eco)
+grade-133-eco-own-checks: grade-133-eco-checks
+
+# The proofs that the grade's pending rows cite, on the grade's own file set
+# (design_133.json, which lists A1's files): survivors 3, 12, 19, 24 and 25.
+grade-133-mutant-proofs:
+	@mkdir -p $(GRADE_133_BUILD)/proofs
+	@$(call proof_set,design_133.json,,$(GRADE_133_BUILD)/proofs,$(PROOFS_12),proved)
 
 # ---- Pictures -----------------------------------------------------------------
 
