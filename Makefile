@@ -11,6 +11,12 @@ RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(
 include tools/flow.mk
 include tools/grade.mk
 
+# $(call layout_script,SCRIPT): the command line of one layout script, for a
+# recipe that judges its exit status itself (the fault targets). A grade or
+# the derivative runs it through flow/grade.tcl, as run_layout does, so that
+# it reads their macro views and settings.
+layout_script = $(if $(GRADE_DIR),GRADE_DIR=$(GRADE_DIR) GRADE_SCRIPT=$(1) $(layout_session) flow/grade.tcl,$(layout_session) $(1))
+
 export THREADS BUILD_DIR
 
 SYNTH_DIR      := $(BUILD_DIR)/synth
@@ -198,7 +204,7 @@ check_floorplan = CHECK_DB=$(1) CHECK_REVISION=$(2) CHECK_NETLIST=$(3) \
 define check_floorplan_fault
 	@mkdir -p $(dir $(4))
 	@if CHECK_DB=$(1) CHECK_REVISION=$(2) CHECK_NETLIST=$(3) CHECK_DAMAGE=tests/cases/floorplan_damage.tcl \
-	    $(layout_session) scripts/check_floorplan.tcl > $(4) 2>&1; then \
+	    $(call layout_script,scripts/check_floorplan.tcl) > $(4) 2>&1; then \
 	    echo "the floorplan check passed a damaged design"; exit 1; fi
 	@for item in keep-out macro-orientation layers; do \
 	    grep -q "^FAIL $$item" $(4) || { tail -n 20 $(4); echo "no failure of $$item"; exit 1; }; done
@@ -236,7 +242,7 @@ clock-report: $(CTS_DB) $(VIEWS)
 # The check must fail the tree against a skew limit that no tree meets.
 clock-report-fault: $(CTS_DB)
 	@mkdir -p $(CHECK_DIR)
-	@if CLOCK_DB=$(CTS_DB) CLOCK_MAX_SKEW=0.01 $(layout_session) scripts/clock_report.tcl \
+	@if CLOCK_DB=$(CTS_DB) CLOCK_MAX_SKEW=0.01 $(call layout_script,scripts/clock_report.tcl) \
 	    > $(CHECK_DIR)/clock_fault.log 2>&1; then \
 	    echo "the clock check passed a skew limit of 0.01 ns"; exit 1; fi
 	@grep -q '^FAIL clk .* skew' $(CHECK_DIR)/clock_fault.log || { echo "no skew failure on clk"; exit 1; }
@@ -250,7 +256,7 @@ define clock_report_fault
 	@mkdir -p $(dir $(4))
 	@if CLOCK_DB=$(1) CLOCK_SDC=$(2) CLOCK_SPEF_SLOW=$(3)/partition_engine_slow.spef \
 	    CLOCK_SPEF_FAST=$(3)/partition_engine_fast.spef CLOCK_MAX_SKEW=0.01 \
-	    $(layout_session) scripts/clock_report.tcl > $(4) 2>&1; then \
+	    $(call layout_script,scripts/clock_report.tcl) > $(4) 2>&1; then \
 	    echo "the clock check passed a skew limit of 0.01 ns"; exit 1; fi
 	@grep -q '^clock report on .*, parasitics extracted' $(4) || { tail -n 20 $(4); echo "no parasitics read"; exit 1; }
 	@grep -q '^FAIL clk .* skew' $(4) || { tail -n 20 $(4); echo "no skew failure on clk"; exit 1; }
@@ -524,7 +530,7 @@ eco-check: $(ECO_DB) $(ECO_BASE_CELLS) $(ECO_CHECK_INPUTS)
 # spare have moved.
 eco-check-fault: $(ECO_DB) $(ECO_BASE_CELLS) $(ECO_CHECK_INPUTS) tests/cases/eco_flop_move.tcl
 	@if CHECK_DB=$(ECO_DB) CHECK_BASE=$(ECO_BASE_CELLS) CHECK_DAMAGE=tests/cases/eco_flop_move.tcl \
-	    $(layout_session) scripts/check_eco.tcl > $(ECO_CHECK_DIR)/fault.log 2>&1; then \
+	    $(call layout_script,scripts/check_eco.tcl) > $(ECO_CHECK_DIR)/fault.log 2>&1; then \
 	    echo "the ECO check passed a database with a moved flop"; exit 1; fi
 	@grep '^eco damage' $(ECO_CHECK_DIR)/fault.log
 	@grep -q '^FAIL flops' $(ECO_CHECK_DIR)/fault.log || { tail -n 20 $(ECO_CHECK_DIR)/fault.log; \
@@ -556,7 +562,7 @@ eco-check-floorplan-fault: $(ECO_FINAL_DB)
 	    if [ $$revision = eco ]; then db=$(ECO_BASE_DIR)/final/final.odb; else db=$(ECO_FINAL_DB); fi; \
 	    log=$(ECO_CHECK_DIR)/floorplan_as_$$revision.log; \
 	    if CHECK_DB=$$db CHECK_REVISION=$$revision CHECK_NETLIST=$(ECO_NETLIST) \
-	        $(layout_session) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        $(call layout_script,scripts/check_floorplan.tcl) > $$log 2>&1; then \
 	        echo "the floorplan check of the $$revision revision passed $$db"; exit 1; fi; \
 	    grep -q '^FAIL pin-sides .*col_' $$log || { tail -n 20 $$log; echo "no misplaced col_ pin in $$db"; exit 1; }; \
 	    grep '^FAIL' $$log; done
@@ -685,7 +691,7 @@ macro-clock: $(VIEWS)
 macro-clock-fault: $(VIEWS)
 	@mkdir -p $(CHECK_DIR)
 	@if MACRO_DB=$(ROUTE_DB) MACRO_VIEWS=$(VIEWS_DIR) MACRO_SDC=tests/faults/macro_clock_fault.sdc \
-	    $(layout_session) scripts/macro_clock.tcl > $(CHECK_DIR)/macro_clock_fault.rpt 2>&1; then \
+	    $(call layout_script,scripts/macro_clock.tcl) > $(CHECK_DIR)/macro_clock_fault.rpt 2>&1; then \
 	    echo "the SRAM clock report passed a 3 ns core period"; exit 1; fi
 	@grep -q '^FAIL .* SRAM checks with negative slack' $(CHECK_DIR)/macro_clock_fault.rpt \
 	    || { tail -n 20 $(CHECK_DIR)/macro_clock_fault.rpt; echo "no slack failure reported"; exit 1; }
@@ -761,7 +767,7 @@ eco-spares: $(ECO_FINAL_DB) $(SPARE_CHECK_INPUTS)
 spares-fault: $(FINAL_DB) $(SPARE_CHECK_INPUTS) tests/cases/spare_damage.tcl
 	@mkdir -p $(CHECK_DIR)
 	@if CHECK_DB=$(FINAL_DB) CHECK_DAMAGE=tests/cases/spare_damage.tcl CHECK_AREA_SHARE=0.005 \
-	    $(layout_session) scripts/check_spares.tcl > $(CHECK_DIR)/spares_fault.log 2>&1; then \
+	    $(call layout_script,scripts/check_spares.tcl) > $(CHECK_DIR)/spares_fault.log 2>&1; then \
 	    echo "the spare check passed a damaged layout"; exit 1; fi
 	@grep '^spare damage' $(CHECK_DIR)/spares_fault.log
 	@for item in cells intact area reach; do \

@@ -188,7 +188,7 @@ eco-a1-clock-report: $(ECO_A1_VIEWS) scripts/clock_report.tcl
 a1-paths-fault: $(A1_VIEWS) scripts/metal_paths.tcl
 	@if PATHS_DB=$(A1_FINAL_DB) PATHS_VIEWS=$(A1_DIR)/views PATHS_SDC=constraints/func.sdc \
 	    PATHS_USED=spare_c00_nand2_1_0 PATHS_REPORT=$(A1_DIR)/final/paths_fault.rpt \
-	    $(layout_session) scripts/metal_paths.tcl > $(A1_DIR)/final/paths_fault.log 2>&1; then \
+	    $(call layout_script,scripts/metal_paths.tcl) > $(A1_DIR)/final/paths_fault.log 2>&1; then \
 	    echo "the path report passed an unused spare"; exit 1; fi
 	@grep -q '^FAIL .*paths not found' $(A1_DIR)/final/paths_fault.rpt || \
 	    { tail -n 20 $(A1_DIR)/final/paths_fault.log; echo "no failure for the unused spare"; exit 1; }
