@@ -307,7 +307,10 @@ OWN_CHECKS       := c20-own-checks base-own-checks eco-own-checks a1-own-checks 
                     grade-133-own-checks grade-133-eco-own-checks
 OWN_PROOFS       := mutant-proofs mutant-proofs-fault a1-mutant-proofs grade-133-mutant-proofs c20-mutant-proofs
 
-stream = $(MAKE) --no-print-directory -k --output-sync=line THREADS=$(LAYOUT_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
+# No output sync: make's --output-sync=line holds a recipe line's output until
+# the line ends, which for one sign-off run or proof set is its whole output,
+# so that the timeline would get every line at the end.
+stream = $(MAKE) --no-print-directory -k THREADS=$(LAYOUT_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
 
 .PHONY: layouts layouts-a0 signoff-inputs signoff-runs release-runs own-checks own-proofs release-signoff \
         base-signoff base-signoff-run base-release-run base-own-checks

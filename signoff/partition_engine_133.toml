@@ -9,6 +9,16 @@ design  = "design_133.json"
 # let the mutation proof of survivor 25 finish (326 s against 20 s)
 patience = 17
 
+# The kit's extra DRC rules are left out of this configuration's runs, as
+# the sign-off command leaves them out of a release of over 10,000 cells.
+# They took about 25 minutes of each ordinary run, and with two sign-off
+# runs at a time, the most that memory allows, the release build could not
+# end within five and a half hours (run record of release 1.5, section 3).
+# They passed on this layout, byte for byte the same, in earlier ordinary
+# runs (run record of release 1.5, section 4).
+[decks]
+extra_rules = false
+
 # The grade's build folder and the hand-off folder, which a development run
 # can move
 [vars]
