@@ -255,10 +255,58 @@ R7-2   ``make signoff`` from a clean checkout    medium    Each proof has 2,400 
        of 1.3 stopped twice on survivor 19's               README gives two sign-off targets at a      not fixed. The 1.4 build stopped again on
        900 s proof bound, and one run was                  time by the measured memory of a run. The   survivor 19's use proof, past 2,400 s at
        killed for memory with three at once                proof's time depends on the prover's time   20 candidates and on A0, while CI proved
-                                                           slices, so a bound cannot make it           the same model in 421 s; open item
-                                                           reproducible; one proof per assertion is
-                                                           the next fix
-R7-3   The 133 MHz grade's rows of the record    low       The derivative's rows are written by the    ``runs/signoff.csv``; README, section 1
-       were copied by hand from working runs               record option; the README names the rows
+                                                           slices, so a bound cannot make it           the same model in 421 s; open in 1.4,
+                                                           reproducible; one proof per assertion is    fixed in 1.5 by R8-1 and R8-2 (section
+                                                           the next fix                                10)
+R7-3   The 133 MHz grade's rows of the record    low       The derivative's rows are written by the    ``runs/signoff.csv``; README, section 1;
+       were copied by hand from working runs               record option; the README names the rows    fixed in 1.5 by R8-5 (section 10)
                                                            that were copied and their runs
+=====  ========================================  ========  ==========================================  ==========================================
+
+10 Eighth reading
+=================
+
+The findings of the reading of release 1.4 are listed below, R8-1 to R8-5;
+R8-6 to R8-8 were found by the first build of release 1.5 (commit
+bffe301).
+
+=====  ========================================  ========  ==========================================  ==========================================
+Item   Finding                                   Severity  Fix                                         Cover
+=====  ========================================  ========  ==========================================  ==========================================
+R8-1   A proof's verdict depended on the         high      Every own proof runs ``scorr`` and then     Testbench notes, section 10.2: three runs
+       prover's time slices, and the release               ``pdr`` without the anytime schedule, so    of each proof alone and three under two
+       build stopped on it                                 that nothing in the prover is timed; each   sign-off runs, with one course digest per
+                                                           proof's bound is at least twice its         proof and file set; the proofs of the
+                                                           longest time under the build's load, in     release 1.5 build (run record of release
+                                                           its ``.sby``                                1.5, section 2)
+R8-2   The first failed own check stopped every  high      ``make signoff`` runs the layouts, then     ``scripts/build_driver.py``; run record
+       sign-off run of the build                           the sign-off runs, the own checks and the   of release 1.5, sections 1 and 2
+                                                           proofs as three ``make -k`` streams; a
+                                                           sign-off run waits only on the files that
+                                                           it reads, and the build's last lines name
+                                                           every failed target, proof and verdict
+R8-3   Only two of the seven ordinary runs of    medium    One build from a clean clone makes all      Open: the release build of 1.5 is not yet
+       1.4 were made, both by hand, and the                seven ordinary and seven release runs;      made (run record of release 1.5, section
+       README's columns name runs of older                 the README's columns name its runs          5)
+       builds
+R8-4   The A1 and grade rows cite proofs run on  medium    ``make a1-mutant-proofs`` and ``make        ``signoff/pending``; testbench notes,
+       another file set or outside ``make``                grade-133-mutant-proofs`` run the cited     section 10.2; run record of release 1.5,
+                                                           proofs on each file set, and ``make         section 2
+                                                           signoff`` runs them
+R8-5   The 133 MHz grade's rows of the record    low       The grade's ordinary runs in ``make         Open: build 1 was stopped before the
+       were copied by hand                                 signoff`` write their rows with the record  grade's runs ended, so the rows are still
+                                                           option, as every run of that target does    the copied ones (run record of release
+                                                                                                       1.5, section 4)
+R8-6   The fault targets of the layout checks    medium    ``layout_script`` runs them through         The derivative's and the grade's faults,
+       ran the block's settings on the grade               ``flow/grade.tcl`` as ``run_layout`` does;  each failing as it must (run record of
+       and the derivative; the derivative's                found by the first keep-going build         release 1.5, section 2)
+       SRAM clock fault stopped on a Tcl error
+R8-7   Seven ordinary runs with the kit's extra  high      The configurations leave the extra rules    Run record of release 1.5, section 3
+       DRC rules (about 25 minutes each) and               out, as at a release, whose bar never held
+       seven release runs, two at a time, do               them; they passed on these layouts in
+       not fit five and a half hours                       earlier ordinary runs
+R8-8   ``--output-sync=line`` held each          low       The streams run without output sync         Run record of release 1.5, section 1
+       sign-off run's and proof set's output
+       to its end, so the build's timeline
+       was wrong
 =====  ========================================  ========  ==========================================  ==========================================

@@ -180,7 +180,9 @@ layout (section 4), made in the working tree at the release commit bbc3a9d
 on 2026-12-24 with ``THREADS=8``, unless the last column names the
 project's own check of the same build. The grade's rows of
 ``runs/signoff.csv`` were copied by hand from the reports of these two
-runs, since neither was made with ``--record``.
+runs, since neither was made with ``--record``. Since release 1.5 they are
+written by the record option of the grade's ordinary runs in ``make
+signoff`` (run record of release 1.5, section 4).
 
 =====================================  =================  =================  =================  ===============  ======================
 Target                                 Requirement        133 MHz base       133 MHz ECO        120 MHz, 1.2     Source

@@ -50,3 +50,5 @@ grade_133 run 11,2026-12-24,a02086e,final views,0.241,3.58,,0.03,0,,,"register c
 derivative_c20 run 1,2026-12-25,working tree before f604218,place,0.51,,0.00,,,,2330129,"43,840 cells; die 2534.9 x 1810.6 um at 52.8%; no class under 0.42 ns, grid-bank reads +0.506 to +0.533"
 derivative_c20 run 2,2026-12-25,f604218,final views,0.69,3.99,,0.03,0,0,2402162,"block's SRAM clock plan: clk skew 0.555 ns, insertion 2.488 ns; sign-off PASS (setup +0.690, hold +0.032, 61.61 mW)"
 derivative_c20 run 3,2026-12-25,working tree at f604218 with trial settings,final views,0.49,4.01,,0.04,0,0,,"grid banks on their taps with their capture registers: banks 0 and 1 0.18 ns late, not kept"
+release 1.5 build 1,2026-12-25,bffe301 (clean clone),seven layouts and four ordinary sign-off runs,,,,,,0,,"layouts equal to 1.4's (DEF byte for byte, GDS dates aside); ordinary runs with the extra DRC rules 3307 to 3902 s, two at a time at 7 cores; stopped (run record of release 1.5)"
+release 1.5 build 2,2026-12-25,b1a0c36 (clean clone),seven layouts and four ordinary sign-off runs,,,,,,0,,"layouts equal to 1.4's (42 of 42 hashes); ordinary runs without the extra DRC rules 1355 to 1715 s; stopped (run record of release 1.5)"
