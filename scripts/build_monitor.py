@@ -6,10 +6,12 @@
 #
 # Samples /proc every S seconds (default 10) until it gets SIGTERM or SIGINT,
 # then writes OUT (a CSV of the samples) and OUT with .txt for .csv (the
-# peaks). Each process is counted under its nearest ancestor that is a
+# peaks). Each process is counted under its outermost ancestor that is a
 # sign-off run ("signoff run CONFIG", by configuration and --release) or an
-# own proof ("run_proof.sh NAME", by name and work folder), else under
-# "other". Memory is resident set size, summed over a group's processes, so
+# own proof ("run_proof.sh NAME", by name and work folder); other processes
+# count only in the machine's figure. A proof's work folder is made absolute
+# from the runner's working folder, so that two clones' proofs do not share
+# a label. Memory is resident set size, summed over a group's processes, so
 # pages that processes share count more than once; the machine's figure is
 # MemTotal less MemAvailable.
 import os
@@ -27,7 +29,7 @@ def read(path):
 
 
 def processes():
-    """pid -> (ppid, rss in kB, argv)"""
+    """pid -> (ppid, rss in kB, argv, working folder)"""
     table = {}
     for name in os.listdir("/proc"):
         if not name.isdigit():
@@ -42,11 +44,15 @@ def processes():
         for line in status.splitlines():
             if line.startswith("VmRSS:"):
                 rss = int(line.split()[1])
-        table[int(name)] = (ppid, rss, cmdline.split("\0")[:-1] if cmdline else [])
+        try:
+            cwd = os.readlink(f"/proc/{name}/cwd")
+        except OSError:
+            cwd = ""
+        table[int(name)] = (ppid, rss, cmdline.split("\0")[:-1] if cmdline else [], cwd)
     return table
 
 
-def label(argv):
+def label(argv, cwd):
     """The group a process heads, or None"""
     words = [os.path.basename(argv[0])] + argv[1:] if argv else []
     if len(words) > 1 and words[0] in ("signoff", "python3", "python") and "run" in words:
@@ -58,7 +64,7 @@ def label(argv):
             return ("release-" if "--release" in rest else "") + name
     for index, word in enumerate(words[:3]):
         if word.endswith("run_proof.sh") and len(words) > index + 3:
-            return "proof " + words[index + 1] + " " + words[index + 3]
+            return "proof " + words[index + 1] + " " + os.path.join(cwd, words[index + 3])
     return None
 
 
@@ -84,15 +90,16 @@ def main():
     while not stop:
         now = time.strftime("%Y-%m-%dT%H:%M:%SZ", time.gmtime())
         table = processes()
-        labels = {pid: label(argv) for pid, (_, _, argv) in table.items()}
+        labels = {pid: label(argv, cwd) for pid, (_, _, argv, cwd) in table.items()}
         groups = {}
-        for pid, (ppid, rss, argv) in table.items():
+        for pid, (ppid, rss, argv, _) in table.items():
             group, walk, seen = None, pid, set()
+            # The outermost labelled ancestor: a runner's subshells keep its
+            # command line but not its working folder.
             while walk in table and walk not in seen:
                 seen.add(walk)
                 if labels.get(walk):
                     group = labels[walk]
-                    break
                 walk = table[walk][0]
             if group is None:
                 continue
