@@ -272,7 +272,7 @@ run of a 1.5 release build has been made.
   all fourteen verdicts: build 1 could not end within five and a half
   hours with the extra rules, and neither build could end within this
   working session. The next step is a clean clone of the release commit
-  (the last commit that changes an input, at the earliest b1a0c36) with
+  (the last commit that changes an input, at the earliest 825c411) with
   an empty build folder and the three commands of the README, section 3,
   then the README's columns named after its runs (R8-3).
 - The grade's rows of ``runs/signoff.csv`` are still the copied ones
@@ -284,10 +284,11 @@ run of a 1.5 release build has been made.
   ordinary runs of the same layouts (1.3 for the six 12-candidate ones,
   1.4 for the derivative, and build 1 above for four of them), and a
   changed layout would need them run again; no make target does that.
-- The memory monitor labels a proof by its name and work folder as the
-  command line gives it, so that two clones with the same relative build
-  path (build 1 and run L2) share a label. The proofs' times in this
-  record come from their prover logs instead.
+- In builds 1 and 2 the memory monitor labelled a proof by its name and
+  work folder as the command line gave it, so that two clones with the
+  same relative build path (build 1 and run L2) shared a label; the
+  proofs' times in this record come from their prover logs instead.
+  Commit 825c411 labels each proof by its absolute work folder.
 - Releases 1.0 to 1.4 were not rebuilt from their commits here; release
   1.4's layouts were compared through its kept files (section 4).
 - The 12-candidate layouts stay not signed off on the mutation check alone
