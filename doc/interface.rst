@@ -233,8 +233,13 @@ asynchronously by a reset of a domain that does not clock it. ``test_mode``
 holds every internal reset inactive.
 
 Framing of the input streams is kept in the ``ms_clk`` domain and is reset by
-``ms_rst_n`` only. It counts SAD beats modulo ``8N``, the CTU headers and the
-beat-0s (a CTU number for each stream), and the entries of the current group.
+``ms_rst_n`` only. It counts SAD beats modulo ``8N`` and the entries of the
+current group, and numbers the CTUs of each stream: the SAD stream by its
+beat-0s and the command stream by its groups. A command group begins with
+the first header after a complete group, or after ``ms_rst_n``. A header
+that abandons an incomplete group (section 3.2) takes that group's number,
+so the command stream's number counts the complete groups and the one still
+open.
 
 The k-th block of ``8N`` SAD beats and the k-th complete command group since
 the last reset form one CTU. A CTU is complete in the core when its ``8N`` SAD
@@ -252,10 +257,12 @@ Reset               Effect
                     emitted. The configuration is kept.
 ``rst_n`` alone     All core state is cleared, configuration included. The
                     ``ms_clk`` side drops SAD beats, headers and entries up to
-                    the first CTU whose header and first SAD beat both arrive
-                    after the release. Configuration packets are never
-                    dropped. CTUs are discarded until a configuration packet
-                    has arrived.
+                    the first CTU whose command group and first SAD beat
+                    both begin after the release. A group that is open at
+                    the release began before it, so the CTU of a header
+                    that abandons it after the release is dropped too.
+                    Configuration packets are never dropped. CTUs are
+                    discarded until a configuration packet has arrived.
 Both                Both sides start empty. The first CTU must be preceded by a
                     configuration packet.
 ==================  =========================================================

@@ -112,6 +112,12 @@ module stream_framer #(
     wire       group_room = group_q & (entries_q != CANDIDATES[ENTRY_BITS-1:0]);
     wire       cmd_open   = cmd_pass_q | (is_header & (cmd_skip_q == 8'd0));
 
+    // A header that ends an incomplete group takes that group's place in
+    // the CTU count, so it is neither counted nor skipped and passes only
+    // where the group passed. Counting it would shift the realignment by
+    // one CTU for each group abandoned since the framing was reset.
+    wire       new_ctu    = cmd_take & is_header & ~group_room;
+
     // ------------------------------------------------------------------------
     // Realignment
     // ------------------------------------------------------------------------
@@ -158,8 +164,11 @@ module stream_framer #(
             group_q    <= 1'b0;
             entries_q  <= {ENTRY_BITS{1'b0}};
         end else begin
-            if (cmd_take & is_header) begin
+            if (new_ctu) begin
                 cmd_ctu_q <= cmd_ctu_q + 8'd1;
+            end
+
+            if (cmd_take & is_header) begin
                 group_q   <= 1'b1;
                 entries_q <= {ENTRY_BITS{1'b0}};
             end else if (cmd_take & is_entry & group_room) begin
@@ -169,7 +178,7 @@ module stream_framer #(
             if (core_clear) begin
                 cmd_pass_q <= 1'b0;
                 cmd_skip_q <= ctu_lead[7] ? 8'd0 : ctu_lead;
-            end else if (cmd_take & is_header) begin
+            end else if (new_ctu) begin
                 cmd_pass_q <= cmd_open;
                 if (!cmd_open) begin
                     cmd_skip_q <= cmd_skip_q - 8'd1;
@@ -186,7 +195,7 @@ module stream_framer #(
 
     assign cmd_push      = cmd_take & ~core_clear
                          & (is_config
-                            | (is_header & cmd_open)
+                            | (is_header & (group_room ? cmd_pass_q : cmd_open))
                             | (is_entry & group_room & cmd_pass_q));
     assign cmd_push_data = cmd_data_q;
 

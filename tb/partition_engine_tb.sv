@@ -230,6 +230,18 @@ module partition_engine_tb;
   bit          ms_release_check = 1'b0;
   event        sad_moved;
 
+  // An abandoned group is a header of no CTU of the case with fewer than N
+  // entries, sent before the next header of the case. With abandon_stop the
+  // command stream then pauses, so that a reset finds the group open.
+  int          abandon_entries = -1;
+  int          abandon_pos    = 0;
+  bit          abandon_shown  = 1'b0;
+  bit          abandon_stop   = 1'b0;
+  bit          cmd_paused     = 1'b0;
+  bit          group_open     = 1'b0;
+  real         group_begin    = 0.0;
+  int          abandoned      = 0;
+
   // collocated groups, one per header sent, in the core domain
   int          col_queue [DEPTH];
   int          col_head       = 0;
@@ -262,6 +274,7 @@ module partition_engine_tb;
     cmd_ctu  = first;
     cmd_pos  = (first < total_ctus) ? ctu_cmd_first[case_ctu(first)] : 0;
     cmd_inserted = 1'b0;
+    group_open   = 1'b0;
     // with the core in reset too, its configuration is gone
     if (first < total_ctus && (last_config != ctu_config[case_ctu(first)] || !rst_n))
       insert_config = 1'b1;
@@ -284,11 +297,18 @@ module partition_engine_tb;
   task automatic show_cmd(bit force_show);
     bit can;
     logic [63:0] word;
-    can = cmd_ctu < total_ctus && cmd_ctu <= cmd_gate && paced(cmd_ctu);
+    can = cmd_ctu < total_ctus && cmd_ctu <= cmd_gate && paced(cmd_ctu) && !cmd_paused;
     if (can && (force_show || !chance(cmd_stall))) begin
       word = cmd_mem[cmd_pos];
       cmd_inserted = insert_config && cmd_type(word) == CMD_HEADER;
+      abandon_shown = !insert_config && abandon_entries >= 0 && cmd_type(word) == CMD_HEADER;
       if (cmd_inserted) word = ctu_config[case_ctu(cmd_ctu)];
+      // the abandoned header names row 255, which no case uses, and its
+      // entries are those of the CTU that follows
+      if (abandon_shown) begin
+        if (abandon_pos == 0) word[15:8] = 8'hff;
+        else word = cmd_mem[cmd_pos + abandon_pos];
+      end
       cmd_shown = 1'b1;
       cmd_valid <= 1'b1;
       cmd_data  <= word;
@@ -321,6 +341,22 @@ module partition_engine_tb;
       cmd_inserted  = 1'b0;
       return;
     end
+    if (abandon_shown) begin
+      abandon_shown = 1'b0;
+      if (abandon_pos == 0) begin
+        group_open  = 1'b1;
+        group_begin = $realtime;
+        abandoned++;
+      end
+      abandon_pos++;
+      if (abandon_pos > abandon_entries) begin
+        abandon_entries = -1;
+        abandon_pos     = 0;
+        cmd_paused      = abandon_stop;
+        abandon_stop    = 1'b0;
+      end
+      return;
+    end
     word = cmd_mem[cmd_pos];
     if (cmd_type(word) == CMD_CONFIG) begin
       last_config = word;
@@ -328,7 +364,10 @@ module partition_engine_tb;
     end
     if (cmd_type(word) == CMD_HEADER) begin
       configured[cmd_ctu % CTU_DEPTH] = config_since_reset;
-      header_start[cmd_ctu % CTU_DEPTH] = $realtime;
+      // a CTU's command group begins with the first header after the last
+      // complete group, so one that abandons a group begins with that group
+      header_start[cmd_ctu % CTU_DEPTH] = group_open ? group_begin : $realtime;
+      group_open = 1'b0;
       col_queue[col_tail % DEPTH] = cmd_ctu;
       col_tail++;
       if (cmd_ctu > header_sent_max) header_sent_max = cmd_ctu;
@@ -927,7 +966,8 @@ module partition_engine_tb;
     wait_input_end();
   endtask
 
-  // rst_n alone after every beat of a CTU while the motion search carries on
+  // rst_n alone after every beat of a CTU while the motion search carries
+  // on, then after abandoned command groups
   task automatic run_core_reset();
     int number;
     for (int beat = 0; beat < beats; beat++) begin
@@ -937,6 +977,7 @@ module partition_engine_tb;
       core_reset(10, 1'b0);
       wait_emitted(emitted_ctus + 1, $sformatf("after rst_n at beat %0d", beat));
     end
+    abandon_resets();
     wait_input_end();
   endtask
 
@@ -1016,6 +1057,44 @@ module partition_engine_tb;
     end
     ready_pct = 30;
     wait_input_end();
+  endtask
+
+  // rst_n alone after abandoned groups of 0 and N-1 entries: the reset finds
+  // the streams level, the commands one CTU ahead, the SADs one CTU ahead,
+  // or the last group abandoned still open with the streams level or the
+  // SADs ahead. The engine is idle at each reset.
+  task automatic abandon_resets();
+    int number, entries, skew, target, start;
+    bit open;
+    for (int round = 0; round < 10; round++) begin
+      entries = (round % 2 == 0) ? 0 : candidates - 1;
+      skew    = round / 2;
+      open    = skew >= 3;
+      number  = ((sad_ctu > cmd_ctu) ? sad_ctu : cmd_ctu) + 1;
+      need_input(number + 3);
+      target   = open ? number : number + 2;
+      sad_gate = target - 1 + ((skew == 2 || skew == 4) ? 1 : 0);
+      cmd_gate = open ? (1 << 30) : target - 1 + ((skew == 1) ? 1 : 0);
+      abandon_stop    = open;
+      abandon_entries = entries;
+      wait_streams(sad_gate + 1, open ? number : cmd_gate + 1,
+                   $sformatf("before rst_n in abandon round %0d", round));
+      start = clk_cycle;
+      while (!(last_emitted == target - 1 && expect_header && (cmd_paused || !open))) begin
+        @(posedge clk);
+        if (clk_cycle - start > RECOVERY_CYCLES)
+          fatal($sformatf("CTU %0d not emitted before rst_n in abandon round %0d", target - 1, round));
+      end
+      wait_clk(20);
+      random_phase(ms_clk_ns);
+      core_reset(10, 1'b0);
+      // the motion search places its configuration packet first
+      wait_ms(2);
+      sad_gate   = 1 << 30;
+      cmd_gate   = 1 << 30;
+      cmd_paused = 1'b0;
+      wait_emitted(emitted_ctus + 2, $sformatf("after rst_n in abandon round %0d", round));
+    end
   endtask
 
   task automatic wait_input_end();
@@ -1105,6 +1184,7 @@ module partition_engine_tb;
              checker_ctus, checker_merge_cus, checker_errors);
     $display("SUMMARY revision %s: %0d headers with bit 27 set, %0d with it clear",
              revision, flag_set, flag_clear);
+    if (abandoned > 0) $display("SUMMARY %0d command groups abandoned", abandoned);
 
     // Every run emits chained CTUs, and a reset outside test_mode breaks the
     // chain, so such a run must also emit unchained ones.
@@ -1154,7 +1234,7 @@ module partition_engine_tb;
     load_case();
     total_ctus = ctu_count;
     case (test_name)
-      "core_reset":   set_loops(5 * beats + 8);
+      "core_reset":   set_loops(5 * beats + 10 * 10 + 8);
       "ms_reset":     set_loops(6 * (20 + candidates + 8) + 8);
       "both_resets":  set_loops(6 * 24 + 8);
       "backpressure": set_loops(96);
