@@ -4,21 +4,22 @@
 #------------------------------------------------------------------------------
 
 # The A0 netlist writes the header's low half through the enabled register
-# u_cu_tree.u_writer.queue_a_wdata[27], whose next state is a NAND3 of the
-# hold term and the word fields, and is 0 while a header's low half is
-# written. A1 adds that case with four spares of the cluster nearest the
+# u_cu_tree.u_writer.queue_a_wdata[27], whose next state is 0 while a
+# header's low half is written. A1 takes the neighbour unit's chaining
+# register in that case, with four spares of the cluster nearest the
 # register:
 #
-#   header_low_n = NAND2(write_low, header)     write_low: _02012_, the low
-#   header_low   = INV(header_low_n)            half written (WRITE_LOW, queue
-#   word27_n     = A21OI(header_low, chained,   not full); header: _02041_,
-#                        next_a0)               word_kind == 0
-#   word27       = INV(word27_n)                -> the register's D
+#   header       = NOR2(word_kind[0], word_kind[1])
+#   header_on_n  = NAND2(write_on, header)      write_on: next state of
+#   header_low   = NOR2(write_state[0],         queue_a_we, high while a
+#                       header_on_n)            word's half is written
+#   word27       = MUX2(next_a0, chained, header_low)  -> the register's D
 #
-# next_a0 is the A0 next state and chained the neighbour unit's chaining
-# register. No cell is added, removed, moved or resized: the spares' inputs
-# leave their ties, and only the nets whose pins changed are routed again,
-# on the layers that metal_layers names.
+# write_on with write_state[0] at 0 is the low half written. Every net is
+# taken from a register's pin, since repair renames and inverts the nets
+# between registers. No cell is added, removed, moved or resized: the
+# spares' inputs leave their ties, and only the nets whose pins changed are
+# routed again, on the layers that metal_layers names.
 
 source flow/settings/common.tcl
 source flow/settings/place.tcl
@@ -42,20 +43,10 @@ proc layout_name {name} {
     string map {[ \\[ ] \\]} $name
 }
 
-proc plain_name {name} {
-    string map {\\ {}} $name
-}
-
 proc need_inst {name} {
     set inst [[ord::get_db_block] findInst [layout_name $name]]
     if {$inst eq "NULL"} { error "A0 has no instance $name" }
     return $inst
-}
-
-proc need_net {name} {
-    set net [[ord::get_db_block] findNet [layout_name $name]]
-    if {$net eq "NULL"} { error "A0 has no net $name" }
-    return $net
 }
 
 proc driver_of {net} {
@@ -65,34 +56,21 @@ proc driver_of {net} {
     error "net [$net getName] has no driver"
 }
 
-# A net's driver must be the given master, with the given pins on the given
-# nets, or the netlist is not the one this patch was written for.
-proc expect_driver {net master pins} {
-    set driver [driver_of $net]
-    set inst [$driver getInst]
-    if {[[$inst getMaster] getName] ne $master} {
-        error "[$net getName] is driven by [[$inst getMaster] getName], not $master"
-    }
-    foreach {pin name} $pins {
-        set input [[$inst findITerm $pin] getNet]
-        if {$input eq "NULL" || [plain_name [$input getName]] ne $name} {
-            error "[$inst getName]/$pin is not on $name"
-        }
-    }
+proc pin_net {name pin} {
+    set net [[[need_inst $name] findITerm $pin] getNet]
+    if {$net eq "NULL"} { error "$name/$pin is not connected" }
+    return $net
 }
 
 # ---- The A0 logic -----------------------------------------------------------
 
 set register   [need_inst {u_cu_tree.u_writer.queue_a_wdata[27]$_DFFE_PP_}]
 set next_a0    [[$register findITerm D] getNet]
-set write_low  [need_net _02012_]
-set header     [need_net _02041_]
-set chained    [[[need_inst {u_merge.u_neighbour.chained$_DFF_PP0_}] findITerm Q] getNet]
-
-expect_driver $header  sg13g2_nor2_1  {A u_cu_tree.u_writer.word_kind[0] B u_cu_tree.u_writer.word_kind[1]}
-expect_driver $write_low sg13g2_and3_2 {B u_cu_tree.u_writer.write_state[1]}
-expect_driver $next_a0 sg13g2_nand3_1 {}
-
+set write_on   [pin_net {u_cu_tree.u_writer.queue_a_we$_DFF_PP0_} D]
+set state0     [pin_net {u_cu_tree.u_writer.write_state[0]$_DFFE_PP0P_} Q]
+set kind0      [pin_net {u_cu_tree.u_writer.word_kind[0]$_DFFE_PP0P_} Q]
+set kind1      [pin_net {u_cu_tree.u_writer.word_kind[1]$_DFFE_PP0P_} Q]
+set chained    [pin_net {u_merge.u_neighbour.chained$_DFF_PP0_} Q]
 set cells_before [llength [$block getInsts]]
 
 # ---- Spares -----------------------------------------------------------------
@@ -114,7 +92,7 @@ lassign [bbox_um $register] rx0 ry0 rx1 ry1
 set best ""
 foreach inst [$block getInsts] {
     if {![regexp {^(spare_c[0-9]+)_nand2_1_0$} [$inst getName] -> cluster]} continue
-    set picks [list ${cluster}_nand2_1_0 ${cluster}_inv_1_0 ${cluster}_a21oi_1_0 ${cluster}_inv_1_1]
+    set picks [list ${cluster}_nor2_1_0 ${cluster}_nand2_1_0 ${cluster}_nor2_1_1 ${cluster}_mux2_1_0]
     set free 1
     foreach name $picks {
         set spare [$block findInst $name]
@@ -127,7 +105,7 @@ foreach inst [$block getInsts] {
 }
 if {$best eq ""} { error "no cluster has the four spares free" }
 lassign $best distance picks
-lassign $picks nand inv_low a21oi inv_out
+lassign $picks nor_header nand nor_low mux
 puts [format "spares: %s, %.1f um from the register" [join $picks {, }] $distance]
 
 # ---- Connections ------------------------------------------------------------
@@ -168,22 +146,24 @@ proc hook {inst_name pin net} {
     $inst setDoNotTouch 1
 }
 
-set header_low_n [new_net a1_header_low_n]
-set header_low   [new_net a1_header_low]
-set word27_n     [new_net a1_word27_n]
-set word27       [new_net a1_word27]
+set header      [new_net a1_header]
+set header_on_n [new_net a1_header_on_n]
+set header_low  [new_net a1_header_low]
+set word27      [new_net a1_word27]
 
-hook $nand    A  $write_low
-hook $nand    B  $header
-hook $nand    Y  $header_low_n
-hook $inv_low A  $header_low_n
-hook $inv_low Y  $header_low
-hook $a21oi   A1 $header_low
-hook $a21oi   A2 $chained
-hook $a21oi   B1 $next_a0
-hook $a21oi   Y  $word27_n
-hook $inv_out A  $word27_n
-hook $inv_out Y  $word27
+hook $nor_header A  $kind0
+hook $nor_header B  $kind1
+hook $nor_header Y  $header
+hook $nand       A  $write_on
+hook $nand       B  $header
+hook $nand       Y  $header_on_n
+hook $nor_low    A  $state0
+hook $nor_low    B  $header_on_n
+hook $nor_low    Y  $header_low
+hook $mux        A0 $next_a0
+hook $mux        A1 $chained
+hook $mux        S  $header_low
+hook $mux        X  $word27
 
 # The register may be kept from repair (the ECO revision keeps its cells);
 # its mark is lifted for the rewiring and set again.
