@@ -678,7 +678,8 @@ mutant-proofs-fault:
 
 # ---- Clock plan and hold cells ------------------------------------------------
 
-.PHONY: macro-clock macro-clock-fault place-classes path-classes hold-cells eco-hold-cells doc-clock-picture mutant-probes
+.PHONY: macro-clock macro-clock-fault place-classes path-classes hold-cells eco-hold-cells doc-clock-picture mutant-probes \
+        steady-state
 
 # $(call macro_clock,DB,VIEWS_DIR,SDC,REPORT)
 macro_clock = MACRO_DB=$(1) MACRO_VIEWS=$(2) MACRO_SDC=$(3) \
@@ -747,6 +748,29 @@ mutant-probes:
 
 PROBE_SEEDS  ?= 10
 PROBE_CYCLES ?= 200000
+
+# Interval between decision headers in the steady state (specification,
+# section 5): the workload run of the bench on pictures whose CUs all lie
+# inside, and on CTUs whose every CU8 has two PUs, at 12 and 20 candidates
+STEADY_DIR := $(BUILD_DIR)/steady_state
+
+steady-state:
+	@mkdir -p $(STEADY_DIR)
+	python3 tests/probes/steady_state.py $(STEADY_DIR)/cases_12 12
+	python3 tests/probes/steady_state.py $(STEADY_DIR)/cases_20 20
+	DESIGN=design.json BUILD_DIR=$(STEADY_DIR)/bench_a0 scripts/run_bench.sh '+test=workload '
+	DESIGN=design_c20.json BUILD_DIR=$(STEADY_DIR)/bench_c20 scripts/run_bench.sh '+test=workload '
+	@for run in a0:12: c20:20:+revision=a1; do \
+	    bench=$${run%%:*}; rest=$${run#*:}; n=$${rest%%:*}; extra=$${rest#*:}; \
+	    for case in full_picture full_records; do \
+	        $(STEADY_DIR)/bench_$$bench/obj/partition_engine_tb +test=workload +case=$$case \
+	            +cases=$(STEADY_DIR)/cases_$$n $$extra +period_ns=8.333 > $(STEADY_DIR)/$$bench-$$case.log 2>&1; \
+	        figure=$$(sed -n 's/^FIGURE cycles_per_ctu //p' $(STEADY_DIR)/$$bench-$$case.log); \
+	        grep -v '^- ' $(STEADY_DIR)/$$bench-$$case.log | tail -n 1 | grep -qx 'BENCH PASS' && [ -n "$$figure" ] \
+	            || { echo "steady state: the run on $$case at N = $$n failed"; exit 1; }; \
+	        echo "N = $$n, $$case: $$figure cycles per CTU"; \
+	    done; \
+	done
 
 # ---- Spare cells ------------------------------------------------------------
 

@@ -252,7 +252,9 @@ Reset         Pin                   Released    Path from the port
 ============  ====================  ==========  ===================================
 
 The motion-store fabric shares the core's reset, so that its collocated
-stream restarts at a whole group after ``rst_n``.
+stream restarts at a whole group after ``rst_n``. The residual pipeline is
+reset with ``rst_n``, as the motion-store fabric is, because ``rst_n`` clears
+``dec_valid`` asynchronously and cuts the record set in progress.
 
 7 Ports and budgets
 ===================

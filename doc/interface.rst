@@ -112,6 +112,9 @@ Bits        Field       Meaning
 59:52       --          Ignored
 ==========  ==========  ===================================================
 
+A CTU lies at least partly inside the picture (32 ``ctu_x`` < 8 ``width8``
+and 32 ``ctu_y`` < 8 ``height8``).
+
 A candidate entry is one word of type 3.
 
 ==========  ==========  ===================================================
@@ -164,6 +167,9 @@ picture. When a CTU starts its merge pass, the engine takes groups from the
 collocated buffer until one whose tag bits 23:0 equal the CTU's (``ctu_x``,
 ``ctu_y``, ``picture``). Groups with another tag are dropped. The CTU waits until its
 group arrives. The buffer holds two groups.
+
+The fabric sends, in order, the group of every CTU that the motion search
+sends. Groups of CTUs that the engine discards are dropped by their tag.
 
 3.4 Decision words
 ------------------
@@ -254,22 +260,31 @@ Reset               Effect
 ==================  =========================================================
 ``ms_rst_n`` alone  Both FIFOs are emptied. Every CTU that is not complete in
                     the core is discarded. Complete CTUs are decided and
-                    emitted. The configuration is kept.
+                    emitted. Which CTUs were decided is seen only in the
+                    decision headers. A CTU sent again is decided again.
+                    The configuration is kept. A packet still in the FIFO
+                    is lost, so the motion search sends a configuration
+                    packet before its first CTU after ``ms_rst_n``.
 ``rst_n`` alone     All core state is cleared, configuration included. The
                     ``ms_clk`` side drops SAD beats, headers and entries up to
                     the first CTU whose command group and first SAD beat
                     both begin after the release. A group that is open at
                     the release began before it, so the CTU of a header
                     that abandons it after the release is dropped too.
-                    Configuration packets are never dropped. CTUs are
-                    discarded until a configuration packet has arrived.
+                    Configuration packets taken after the release are never
+                    dropped. CTUs are discarded until a configuration packet
+                    has arrived.
 Both                Both sides start empty. The first CTU must be preceded by a
                     configuration packet.
 ==================  =========================================================
 
 While a domain's reset, or the synchronized reset of the other domain, is
-active, its ports accept nothing: ``sad_ready`` and ``cmd_ready`` are 0 during
-either reset, ``col_ready`` and ``dec_valid`` are 0 during ``rst_n``.
+active, its ports accept nothing. ``sad_ready`` and ``cmd_ready`` are 0 during
+``ms_rst_n``, and ``col_ready`` and ``dec_valid`` are 0 during ``rst_n``.
+After ``rst_n`` asserts, ``sad_ready`` and ``cmd_ready`` are 0 from the third
+``ms_clk`` edge. Words taken before then count as taken before the release,
+so the configuration packet sent for the next CTU must be taken after the
+release.
 
 Each reset must be held for at least 8 cycles of ``clk`` and 8 cycles of
 ``ms_clk``, both clocks running. The far side's synchronizer needs 3 cycles
@@ -280,6 +295,9 @@ After ``ms_rst_n`` the motion search starts both of its streams at a CTU
 boundary. After ``rst_n`` alone it carries on, and must send a configuration
 packet before the first CTU that it wants decided. The motion-store fabric is
 in the core's reset domain, so after ``rst_n`` it starts with a whole group.
+The residual pipeline is reset with ``rst_n``, as the motion-store fabric is,
+because ``rst_n`` clears ``dec_valid`` asynchronously and cuts the record set
+in progress.
 
 5 Collisions on shared resources
 ================================

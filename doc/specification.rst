@@ -180,9 +180,14 @@ A decided CTU is chained when it is (0, 0), or when the previously decided
 CTU was chained, had the same picture number, and is its predecessor in
 raster order (``ctu_x - 1`` in the same row, or the last CTU of the row
 above when ``ctu_x`` = 0). The row has ``ceil(width8 / 4)`` CTUs. A CTU that
-is not chained uses no neighbour outside itself. This keeps a discarded CTU
-from lending stale motion to its neighbours. The picture holding the gap must
-be coded again by the encoder's control software.
+is not chained uses no spatial neighbour outside itself, and its temporal
+candidate is used as in section 4.2. This keeps a discarded CTU from lending
+stale motion to its neighbours. The picture holding the gap must be coded
+again by the encoder's control software.
+
+A picture is identified by its number alone, so pictures whose CTUs
+interleave, for example those of two camera streams, carry different picture
+numbers.
 
 4.5 Stored motion
 -----------------
@@ -218,9 +223,16 @@ ended and phase 4 of the previous CTU has ended, and it waits inside for the
 CTU's collocated group. Phase 4 starts when phase 3 ends and never waits for
 the next CTU, so the last CTU of a picture is emitted without further input.
 
-The steady state is ``11 N + 7 * 21 + 10`` cycles per CTU, 333 at ``N`` = 16
-and 377 at ``N`` = 20, against the 450 required, while the SAD stream
-delivers a beat in every ``ms_clk`` cycle.
+In the steady state every CU lies inside the picture, the SAD stream
+delivers a beat in every ``ms_clk`` cycle, the collocated groups arrive ahead
+and ``dec_ready`` stays at 1. One decision header then follows another every
+``11 N + 170`` cycles, 302 at ``N`` = 12 and 390 at ``N`` = 20, and phase 1
+sets the pace. Where every CU8 is coded as two PUs (33 decision words a
+CTU), phase 4 outlasts phase 1 at ``N`` = 12 and the interval is 331 cycles,
+while at ``N`` = 20 it stays 390. A CTU partly outside the picture has fewer
+CUs to decide and takes fewer cycles. Each case meets the 450 required. The
+figures are those of the bench's workload run on the RTL of A0 and of the
+derivative (``make steady-state``).
 
 5.1 Merge loop
 --------------
@@ -814,10 +826,10 @@ CTU's phase 1 writes them.
 14.2 Cycle budget
 -----------------
 
-By section 5 the steady state is ``11 N + 7 * 21 + 10`` cycles per CTU,
-377 at ``N`` = 20, against the 450 required. The derivative's workload run
-measures 384 cycles per CTU on the RTL (sign-off bench), 7 above the steady
-state, as the block measures 292 against 289 at 12 candidates. The merge
+By section 5 the steady state is ``11 N + 170`` cycles per CTU, 390 at
+``N`` = 20, against the 450 required. The workload run of the sign-off bench
+measures 384 cycles per CTU on the derivative's RTL and 292 on the block's,
+because one CTU in eight of its workload is only 16 pixels wide. The merge
 loop keeps its 7 cycles per CU (section 5.1).
 
 14.3 Outline
