@@ -55,10 +55,16 @@ proc chain_head {index} {
 }
 
 # The input pin that takes the last flop's output towards scan_out: scan_out's
-# net, back through buffers, to the buffer input on a flop's Q net
+# net, back through buffers towards a flop's Q net, to the buffer input
+# nearest that flop whose buffer and those after it feed nothing but the path.
+# Repair may hang functional loads on a buffer of the path (in the
+# derivative, a slew buffer of a register's Q that also fed the buffer of
+# scan_out), and such a buffer keeps its input. The buffers left out of the
+# path must invert an even number of times, so that scan_out keeps its
+# polarity.
 proc chain_tail {index} {
     set net [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getNet]
-    set load ""
+    set path {}
     for {set depth 0} {$depth < 20} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -66,17 +72,30 @@ proc chain_tail {index} {
         }
         if {$driver eq ""} { error "scan_out\[$index\] has no driver" }
         set inst [$driver getInst]
-        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-            if {$load eq ""} { error "scan_out\[$index\] has no buffer" }
-            return $load
-        }
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} break
         if {![restitch_is_buffer $inst]} { error "scan_out\[$index\] is driven through [$inst getName]" }
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        set inverting [string match sg13g2_inv* [[$inst getMaster] getName]]
         foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} { set load $iterm }
+            if {[$iterm isInputSignal]} { set input $iterm }
         }
-        set net [$load getNet]
+        lappend path [list $input [expr {$loads == 1}] $inverting]
+        set net [$input getNet]
     }
-    error "no flop found behind scan_out\[$index\]"
+    if {$depth == 20} { error "no flop found behind scan_out\[$index\]" }
+    if {[llength $path] == 0} { error "scan_out\[$index\] has no buffer" }
+
+    # path runs from scan_out towards the flop
+    set tail ""
+    for {set position 0} {$position < [llength $path]} {incr position} {
+        lassign [lindex $path $position] input alone inverting
+        if {!$alone} break
+        set skipped 0
+        foreach step [lrange $path [expr {$position + 1}] end] { incr skipped [lindex $step 2] }
+        if {$skipped % 2 == 0} { set tail $input }
+    }
+    if {$tail eq ""} { error "scan_out\[$index\] has no buffer of its own to rewire" }
+    return $tail
 }
 
 proc restitch_output_net {inst} {
