@@ -6,20 +6,22 @@
 # The A0 netlist writes the header's low half through the enabled register
 # u_cu_tree.u_writer.queue_a_wdata[27], whose next state is 0 while a
 # header's low half is written. A1 takes the neighbour unit's chaining
-# register in that case, with four spares of the cluster nearest the
+# register in that case, with three spares of the cluster nearest the
 # register:
 #
-#   header       = NOR2(word_kind[0], word_kind[1])
-#   header_on_n  = NAND2(write_on, header)      write_on: next state of
-#   header_low   = NOR2(write_state[0],         queue_a_we, high while a
-#                       header_on_n)            word's half is written
-#   word27       = MUX2(next_a0, chained, header_low)  -> the register's D
+#   low          = NOR2(write_state[0], hold)     the low half written
+#   header_low_n = NAND2(low, header)
+#   word27       = MUX2(chained, next_a0, header_low_n)  -> the register's D
 #
-# write_on with write_state[0] at 0 is the low half written. Every net is
-# taken from a register's pin, since repair renames and inverts the nets
-# between registers. No cell is added, removed, moved or resized: the
-# spares' inputs leave their ties, and only the nets whose pins changed are
-# routed again, on the layers that metal_layers names.
+# header is A0's NOR2 of the two word_kind outputs. hold is the register's
+# own enable term: its next state is an O21AI whose B1 is a NAND2 of the
+# register's output and of the net on A1, which holds the register while it
+# is 1. hold is 0 while either half of a word is written, and write_state[0]
+# is 0 only for the low half. Every net is found from register pins and that
+# structure, since repair renames and inverts the nets between registers. No
+# cell is added, removed, moved or resized: the spares' inputs leave their
+# ties, and only the nets whose pins changed are routed again, on the layers
+# that metal_layers names.
 
 source flow/settings/common.tcl
 source flow/settings/place.tcl
@@ -56,26 +58,55 @@ proc driver_of {net} {
     error "net [$net getName] has no driver"
 }
 
-proc pin_net {name pin} {
-    set net [[[need_inst $name] findITerm $pin] getNet]
-    if {$net eq "NULL"} { error "$name/$pin is not connected" }
+proc input_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { error "[$inst getName]/$pin is not connected" }
     return $net
+}
+
+proc pin_net {name pin} {
+    input_net [need_inst $name] $pin
 }
 
 # ---- The A0 logic -----------------------------------------------------------
 
 set register   [need_inst {u_cu_tree.u_writer.queue_a_wdata[27]$_DFFE_PP_}]
 set next_a0    [[$register findITerm D] getNet]
-set write_on   [pin_net {u_cu_tree.u_writer.queue_a_we$_DFF_PP0_} D]
 set state0     [pin_net {u_cu_tree.u_writer.write_state[0]$_DFFE_PP0P_} Q]
 set kind0      [pin_net {u_cu_tree.u_writer.word_kind[0]$_DFFE_PP0P_} Q]
 set kind1      [pin_net {u_cu_tree.u_writer.word_kind[1]$_DFFE_PP0P_} Q]
 set chained    [pin_net {u_merge.u_neighbour.chained$_DFF_PP0_} Q]
+set own_q      [[$register findITerm Q] getNet]
+
+set next_gate [[driver_of $next_a0] getInst]
+if {[[$next_gate getMaster] getName] ne "sg13g2_o21ai_1"} {
+    error "the register's next state is driven by [[$next_gate getMaster] getName], not an O21AI"
+}
+set hold      [input_net $next_gate A1]
+set keep_gate [[driver_of [input_net $next_gate B1]] getInst]
+set keep_pins [list [input_net $keep_gate A] [input_net $keep_gate B]]
+if {![string match sg13g2_nand2_* [[$keep_gate getMaster] getName]]
+    || [lsort [lmap net $keep_pins { $net getName }]] ne [lsort [list [$hold getName] [$own_q getName]]]} {
+    error "the register's enable term is not NAND2(hold, Q) on the O21AI's B1"
+}
+
+# A0's header term: the NOR2 of the two word_kind outputs
+set header ""
+foreach iterm [$kind0 getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_nor2_* [[$inst getMaster] getName]]} continue
+    set inputs [lsort [list [[input_net $inst A] getName] [[input_net $inst B] getName]]]
+    if {$inputs eq [lsort [list [$kind0 getName] [$kind1 getName]]]} {
+        set header [[$inst findITerm Y] getNet]
+    }
+}
+if {$header eq ""} { error "A0 has no NOR2 of the two word_kind outputs" }
+
 set cells_before [llength [$block getInsts]]
 
 # ---- Spares -----------------------------------------------------------------
 
-# The nearest cluster, by its NAND2, whose spares of the four kinds are all
+# The nearest cluster, by its NAND2, whose spares of the three kinds are all
 # unused (every input on a tie)
 proc on_tie {inst} {
     foreach iterm [$inst getITerms] {
@@ -92,7 +123,7 @@ lassign [bbox_um $register] rx0 ry0 rx1 ry1
 set best ""
 foreach inst [$block getInsts] {
     if {![regexp {^(spare_c[0-9]+)_nand2_1_0$} [$inst getName] -> cluster]} continue
-    set picks [list ${cluster}_nor2_1_0 ${cluster}_nand2_1_0 ${cluster}_nor2_1_1 ${cluster}_mux2_1_0]
+    set picks [list ${cluster}_nor2_1_0 ${cluster}_nand2_1_0 ${cluster}_mux2_1_0]
     set free 1
     foreach name $picks {
         set spare [$block findInst $name]
@@ -103,16 +134,26 @@ foreach inst [$block getInsts] {
     set distance [expr {abs(($x0 + $x1 - $rx0 - $rx1) / 2) + abs(($y0 + $y1 - $ry0 - $ry1) / 2)}]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $picks] }
 }
-if {$best eq ""} { error "no cluster has the four spares free" }
+if {$best eq ""} { error "no cluster has the three spares free" }
 lassign $best distance picks
-lassign $picks nor_header nand nor_low mux
+lassign $picks nor_low nand mux
 puts [format "spares: %s, %.1f um from the register" [join $picks {, }] $distance]
 
 # ---- Connections ------------------------------------------------------------
 
-# The global router follows the edits from here on.
+# The global router follows the edits from here on. Every signal net that
+# the change does not touch is kept from both routers until the route ends:
+# unkept, the incremental route took off parts of the wires of five nets far
+# from the change, and the detailed router laid them again with other Via3
+# and Via4 cuts.
 source $rc_script
 set_routing_layers -signal $metal_layers -clock $clock_layers
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+}
 global_route -start_incremental
 
 # Nets that lose a pin lose their wires and are routed again whole; nets that
@@ -121,11 +162,17 @@ set touched [dict create]
 set stripped [dict create]
 proc touch {net} {
     global touched
-    if {$net ne "NULL"} { dict set touched [$net getName] $net }
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+        dict set touched [$net getName] $net
+    }
 }
 proc strip {net} {
     global stripped
-    if {$net ne "NULL"} { dict set stripped [$net getName] $net }
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+        dict set stripped [$net getName] $net
+    }
 }
 
 proc new_net {name} {
@@ -140,29 +187,25 @@ proc hook {inst_name pin net} {
     set iterm [$inst findITerm $pin]
     strip [$iterm getNet]
     $inst setDoNotTouch 0
+    touch $net
     $iterm disconnect
     $iterm connect $net
-    touch $net
     $inst setDoNotTouch 1
 }
 
-set header      [new_net a1_header]
-set header_on_n [new_net a1_header_on_n]
-set header_low  [new_net a1_header_low]
+set low         [new_net a1_low]
+set header_low_n [new_net a1_header_low_n]
 set word27      [new_net a1_word27]
 
-hook $nor_header A  $kind0
-hook $nor_header B  $kind1
-hook $nor_header Y  $header
-hook $nand       A  $write_on
-hook $nand       B  $header
-hook $nand       Y  $header_on_n
 hook $nor_low    A  $state0
-hook $nor_low    B  $header_on_n
-hook $nor_low    Y  $header_low
-hook $mux        A0 $next_a0
-hook $mux        A1 $chained
-hook $mux        S  $header_low
+hook $nor_low    B  $hold
+hook $nor_low    Y  $low
+hook $nand       A  $low
+hook $nand       B  $header
+hook $nand       Y  $header_low_n
+hook $mux        A0 $chained
+hook $mux        A1 $next_a0
+hook $mux        S  $header_low_n
 hook $mux        X  $word27
 
 # The register may be kept from repair (the ECO revision keeps its cells);
@@ -187,6 +230,7 @@ dict for {name net} $stripped {
 }
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+foreach net $kept_nets { $net setDoNotTouch 0 }
 
 # No cell may come or go: the router's antenna repair would add diodes.
 if {[llength [$block getInsts]] != $cells_before} {
