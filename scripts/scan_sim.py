@@ -13,7 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 CHAINS = 8
-STITCH_LINE = re.compile(r"^scan chain\s+(\d+)\s+on\s+(\S+)\s+(\d+)\s+flops\s*$")
+STITCH_LINE = re.compile(r"^scan chain\s+(\d+)\s+on\s+(\S+)\s+(\d+)\s+flops(,.*)?\s*$")
 
 
 def fail(message):
