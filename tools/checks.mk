@@ -17,6 +17,7 @@ SCAN_FINAL_FAULT    := $(BUILD_DIR)/scan-sim-final-fault
 XCHECK_FINAL_DIR    := $(BUILD_DIR)/xcheck-final
 XCHECK_FINAL_FAULT  := $(BUILD_DIR)/xcheck-final-fault
 STITCH_REPORT       := $(PLACE_DIR)/place.log
+RESTITCH_REPORT     := $(CTS_DIR)/cts.log
 
 PLACE_NETLIST       := $(NETLIST_DIR)/place.v
 FUNCTIONAL_NETLIST  := $(NETLIST_DIR)/place_functional.v
@@ -86,13 +87,14 @@ scan-sim: $(PLACE_NETLIST)
 scan-sim-fault: $(PLACE_DB)
 	$(call scan_shift_fault,$(PLACE_DB),place,$(STITCH_REPORT),$(SCAN_FAULT_DIR))
 
-# No stage after placement restitches, so the routed netlist keeps the
-# chains of the stitch report.
+# The clock-tree stage cuts the chains again, and its report gives their
+# lengths: where the placement left flops out of its chains, the cut can
+# lengthen chains by one.
 scan-sim-final: $(VIEWS)
-	$(call scan_shift,$(VIEWS),$(STITCH_REPORT),$(SCAN_FINAL_DIR))
+	$(call scan_shift,$(VIEWS),$(RESTITCH_REPORT),$(SCAN_FINAL_DIR))
 
 scan-sim-final-fault: $(ROUTE_DB)
-	$(call scan_shift_fault,$(ROUTE_DB),route,$(STITCH_REPORT),$(SCAN_FINAL_FAULT))
+	$(call scan_shift_fault,$(ROUTE_DB),route,$(RESTITCH_REPORT),$(SCAN_FINAL_FAULT))
 
 # ---- Reset from power-up ----------------------------------------------------
 

@@ -6,7 +6,7 @@
 ECO_EQUIV_DIR       := $(ECO_DIR)/equiv
 ECO_STAGES_NETLIST  := $(ECO_EQUIV_DIR)/stages/synth.v
 ECO_FUNCTIONAL      := $(ECO_ROUTE_DIR)/partition_engine_functional.v
-ECO_STITCH_REPORT   := $(ECO_BASE_DIR)/place/place.log
+ECO_STITCH_REPORT   := $(ECO_BASE_DIR)/cts/cts.log
 ECO_SCAN_DIR        := $(ECO_DIR)/scan-sim
 ECO_SCAN_FAULT      := $(ECO_DIR)/scan-sim-fault
 ECO_XCHECK_DIR      := $(ECO_DIR)/xcheck
@@ -36,8 +36,8 @@ eco-equiv: $(ECO_DB) $(ECO_STAGES_NETLIST) tools/equiv.tcl
 
 # ---- Simulations ------------------------------------------------------------
 
-# The ECO does not restitch, so its chains are those of the base's stitch
-# report.
+# The ECO does not restitch, so its chains are those of the base's clock-tree
+# stage.
 eco-scan-sim: $(ECO_VIEWS)
 	$(call scan_shift,$(ECO_VIEWS),$(ECO_STITCH_REPORT),$(ECO_SCAN_DIR))
 
