@@ -666,10 +666,13 @@ PROOF_FAULTS := fault_previous_x:tests/mutants/fault_previous_x.patch \
                 fault_cost_a_late:tests/mutants/fault_cost_a_late.patch \
                 fault_cost_b_unread:tests/mutants/fault_cost_b_unread.patch
 
-# On A0's file set (rtl/), which the base and ECO revisions read
+# On A0's file set (rtl/), which the base and ECO revisions read. Survivor
+# 19's use proof runs there by pdr alone (tests/proofs/m19_cost_a_use_pdr.sby).
+PROOFS_A0 := $(subst m19_cost_a_use:none,m19_cost_a_use_pdr:none,$(PROOFS_12))
+
 mutant-proofs:
 	@mkdir -p $(PROOF_DIR)
-	@$(call proof_set,,,$(PROOF_DIR),$(PROOFS_12),proved)
+	@$(call proof_set,,,$(PROOF_DIR),$(PROOFS_A0),proved)
 
 mutant-proofs-fault:
 	@mkdir -p $(PROOF_DIR)
