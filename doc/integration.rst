@@ -215,23 +215,24 @@ below. The range is that of the clock check on the routed base with the
 flow's parasitics (``make clock-report``), over every sink, the SRAMs' clock
 pins included. The mean is that of sign-off, which extracts the layout on
 its own and takes the registers at the ports, in the ordinary sign-off run
-of the release 1.1 build.
+``partition_engine`` of the framing repair's build (run record "Framing
+repair").
 
 ==========  =======  ======================  ==================
 Clock       Corner   Sinks, range (ns)       Sign-off mean (ns)
 ==========  =======  ======================  ==================
-``clk``     slow     1.840 to 2.319          2.231
-``clk``     typical  --                      1.424
-``clk``     fast     0.778 to 0.973          0.973
-``ms_clk``  slow     1.414 to 1.518          1.499
-``ms_clk``  typical  --                      0.939
-``ms_clk``  fast     0.566 to 0.606          0.621
+``clk``     slow     1.672 to 2.218          2.161
+``clk``     typical  --                      1.383
+``clk``     fast     0.702 to 0.921          0.946
+``ms_clk``  slow     1.566 to 1.697          1.672
+``ms_clk``  typical  --                      1.045
+``ms_clk``  fast     0.616 to 0.676          0.692
 ==========  =======  ======================  ==================
 
-From release 1.1 the SRAM clock pins of ``clk`` are reached before the
-registers that write and read them: from 1.840 to 2.086 ns at the slow
-corner and from 0.778 to 0.870 ns at the fast corner, 0.07 to 0.33 ns ahead
-of those registers' mean at the slow corner (specification, section 6.1).
+The SRAM clock pins of ``clk`` are reached before the registers that write
+and read them: from 1.672 to 1.787 ns at the slow corner and from 0.702 to
+0.757 ns at the fast corner, 0.37 to 0.49 ns ahead of the registers' mean
+at the slow corner (specification, section 6.1).
 This changes nothing at the block's ports. The timing models count the
 insertion delay into every arc, so the top level treats each clock pin as a
 sink whose registers lie behind it by the insertion delay. Its tree must

@@ -700,56 +700,62 @@ the ties already placed.
 A1 sets the ``chained`` flag of the decision header (section 10). In the A0
 netlist, header bit 27 is written through the enabled register
 ``u_cu_tree.u_writer.queue_a_wdata[27]``, whose next state is 0 while a
-header's low half is written. A1 adds that case with four spares of the
-cluster nearest the register (42.7 um away in both revisions):
+header's low half is written. A1 gives the register the neighbour unit's
+chaining register in that case, with three spares of the cluster nearest
+the register (93.9 um away in both revisions):
 
 ==========================  ==================================================
 Spare                       Function
 ==========================  ==================================================
-``spare_c28_nand2_1_0``     NOT (low half written AND ``word_kind`` = header)
-``spare_c28_inv_1_0``       low half of a header written
-``spare_c28_a21oi_1_0``     NOT ((that AND ``chained``) OR A0 next state)
-``spare_c28_inv_1_1``       A1 next state, to the register's D
+``spare_c16_nor2_1_0``      Low half written: NOR of ``write_state[0]`` and
+                            the register's hold term
+``spare_c16_nand2_1_0``     NOT (low half written AND ``word_kind`` = header)
+``spare_c16_mux2_1_0``      A1 next state, to the register's D: ``chained``
+                            where the NAND2 is 0, the A0 next state otherwise
 ==========================  ==================================================
 
-"Low half written" is the A0 net of ``write_state`` = WRITE_LOW with the
-queue not full, ``word_kind`` = header the A0 net of the two ``word_kind``
-bits at 0, and ``chained`` the neighbour unit's chaining register. The
-change is made by ``metal/a1.tcl`` on each revision's routed A0: the
-spares' inputs leave their ties, the nets that lose a pin lose their wires,
-the nets that only gain one keep theirs, and the global router routes the
-changed nets on Metal1 to Metal3 alone. Metal1 and Metal2 alone did not
-close: the router then took 474 nets apart and added antenna cells.
+The hold term is the net that keeps the register: its next state is an
+O21AI whose B1 is a NAND2 of the register's output and of the net on A1.
+It is 0 while either half of a word is written, and ``write_state[0]`` is 0
+only for the low half. ``word_kind`` = header is A0's NOR2 of the two
+``word_kind`` outputs, and ``chained`` the neighbour unit's chaining
+register. The change is made by ``metal/a1.tcl`` on each revision's routed
+A0. It finds every net from register pins and from that structure, because
+repair renames the nets between registers and can invert them. The spares'
+inputs leave their ties, the nets that lose a pin lose their wires, the
+nets that only gain one keep theirs, and the global router routes the
+changed nets on Metal1 to Metal3 alone. Every other signal net is kept from
+both routers while the change is routed.
 
 Masks of A1: Metal1, Via1, Metal2, Via2 and Metal3. Every shape on Via3 and
 above is that of A0, as are the cells, their places, the fill, the grid and
 the pins (``make a1-layers``, ``make eco-a1-layers``; sign-off's frozen
 check against the A0 layout).
 
-The worst path through each pin of the four spares, in both revisions alike
-(``make a1-paths`` and ``make eco-a1-paths`` on the extracted A1 layouts,
-slack in ns; ``make a1-paths-fault`` fails an unused spare, which lies on no
-timed path):
+The worst path through each pin of the three spares is given below, in ns
+(``make a1-paths`` and ``make eco-a1-paths`` on the extracted A1 layouts).
+The two revisions agree to 0.01 ns, and the table gives the lower figure.
 
-=============================  ================================  =====  =====  =====  =====
-Pin                            Worst path from                   Setup  Hold   Setup  Hold
-                                                                 slow   slow   fast   fast
-=============================  ================================  =====  =====  =====  =====
-nand2 A, Y, inv_1_0, a21oi A1  ``read_pointer[2]`` (queue full)  4.920  1.110  6.880  0.410
-nand2 B                        ``word_kind[0]``                  5.710  1.200  7.190  0.430
-a21oi A2                       ``chained``                       6.770  0.880  7.580  0.310
-a21oi B1, Y, inv_1_1           ``read_pointer[4]`` (A0 next      3.330  0.750  6.330  0.260
-                               state)
-=============================  ================================  =====  =====  =====  =====
+================================  ===================================  =====  =====  =====  =====
+Pin                               Worst setup path from                Setup  Hold   Setup  Hold
+                                                                       slow   slow   fast   fast
+================================  ===================================  =====  =====  =====  =====
+nor2 A                            ``write_state[0]``                   6.410  1.140  7.450  0.400
+nor2 B, Y, nand2 A, Y, mux2 S     ``read_pointer[6]`` (queue full,     4.010  1.140  6.560  0.400
+                                  through the hold term)
+nand2 B                           ``word_kind[1]``                     5.710  1.340  7.200  0.470
+mux2 A0                           ``chained``                          6.540  0.940  7.500  0.310
+mux2 A1, X                        ``read_pointer[6]`` (A0 next state)  2.860  0.940  6.200  0.310
+================================  ===================================  =====  =====  =====  =====
 
-Every path ends at ``u_cu_tree.u_writer.queue_a_wdata[27]``. Thirteen nets
-are routed differently from A0 in each revision: the four new nets, the
-four A0 nets that gained or lost a pin (``_02012_``, ``_02041_``,
-``_02206_`` and the chaining register's output), the cluster's two tie nets
-that lost loads, and three neighbours that the router moved on Metal1 to
-Metal3 (``_02038_``, ``_03944_``, ``word_kind[0]``).
+Every path ends at ``u_cu_tree.u_writer.queue_a_wdata[27]``. Twelve nets
+are routed differently from A0 in each revision: the three new nets, the
+A0 next state that lost the register's D pin, the four A0 nets that gained
+a pin (the hold term, the header term, ``write_state[0]`` and the chaining
+register's output), the cluster's two tie nets that lost loads, and two
+neighbours that the router moved on Metal1 to Metal3.
 
-The pictures of A1 of each revision below mark the spares in use and the 13
+The pictures of A1 of each revision below mark the spares in use and the
 nets routed again. The shapes that differ from A0 (Metal1 to Metal3, Via1
 and Via2) are drawn in full colour and the shapes kept as in A0 faint
 (``make doc-a1-pictures``).
@@ -777,14 +783,13 @@ The points below were seen and left as they are.
 - The ``col_ready`` register lies far below the north edge, among the
   registers that feed it. Both revisions meet the collocated budgets
   (section 7.3).
-- A1 takes the only AOI21 of cluster 28, so that cluster is no longer whole
-  in A1. 303 registers near it are then more than 200 um from a whole
-  cluster (``make a1-spares`` gives it as INFO), and a further change there
-  would take spares of a neighbouring cluster.
-- ``metal/a1.tcl`` finds the A0 logic by the synthesized names of two nets
-  (``_02012_``, ``_02041_``) and checks their drivers. It stops on a netlist
-  where they differ. Equivalence of each A1 with the A1 RTL is proved by
-  sign-off.
+- A1 takes the only MUX2 of cluster 16, so that cluster is no longer whole
+  in A1. 188 registers near it are then more than 200 um from a whole
+  cluster, the farthest 328.2 um (``make a1-spares`` gives it as INFO), and
+  a further change there would take spares of a neighbouring cluster.
+- ``metal/a1.tcl`` finds the hold term by the structure of the register's
+  next state and stops on a netlist where that structure differs.
+  Equivalence of each A1 with the A1 RTL is proved by sign-off.
 
 14 The 20-candidate derivative
 ==============================
