@@ -216,7 +216,7 @@ endef
 
 check-floorplan: $(PLACE_DB) $(NETLIST)
 	@mkdir -p $(CHECK_DIR)
-	$(call check_floorplan,$(PLACE_DB),base,$(NETLIST),$(CHECK_DIR)/floorplan.log)
+	CHECK_STAGE=place $(call check_floorplan,$(PLACE_DB),base,$(NETLIST),$(CHECK_DIR)/floorplan.log)
 
 check-floorplan-fault: $(PLACE_DB) $(NETLIST)
 	$(call check_floorplan_fault,$(PLACE_DB),base,$(NETLIST),$(CHECK_DIR)/fault.log)
