@@ -286,17 +286,18 @@ R8-2   The first failed own check stopped every  high      ``make signoff`` runs
                                                            it reads, and the build's last lines name
                                                            every failed target, proof and verdict
 R8-3   Only two of the seven ordinary runs of    medium    One build from a clean clone makes all      Open: the release build of 1.5 is not yet
-       1.4 were made, both by hand, and the                seven ordinary and seven release runs;      made (run record of release 1.5, section
-       README's columns name runs of older                 the README's columns name its runs          5)
-       builds
+       1.4 were made, both by hand, and the                seven ordinary and seven release runs;      made. The README's columns now name the
+       README's columns name runs of older                 the README's columns name its runs          seven ordinary runs of the framing
+       builds                                                                                          repair's working build (run record
+                                                                                                       "Framing repair", section 4)
 R8-4   The A1 and grade rows cite proofs run on  medium    ``make a1-mutant-proofs`` and ``make        ``signoff/pending``; testbench notes,
        another file set or outside ``make``                grade-133-mutant-proofs`` run the cited     section 10.2; run record of release 1.5,
                                                            proofs on each file set, and ``make         section 2
                                                            signoff`` runs them
-R8-5   The 133 MHz grade's rows of the record    low       The grade's ordinary runs in ``make         Open: build 1 was stopped before the
-       were copied by hand                                 signoff`` write their rows with the record  grade's runs ended, so the rows are still
-                                                           option, as every run of that target does    the copied ones (run record of release
-                                                                                                       1.5, section 4)
+R8-5   The 133 MHz grade's rows of the record    low       The grade's ordinary runs in ``make         Fixed: the grade's ordinary runs of the
+       were copied by hand                                 signoff`` write their rows with the record  framing repair's build wrote its rows
+                                                           option, as every run of that target does    with the record option (run record
+                                                                                                       "Framing repair", section 4)
 R8-6   The fault targets of the layout checks    medium    ``layout_script`` runs them through         The derivative's and the grade's faults,
        ran the block's settings on the grade               ``flow/grade.tcl`` as ``run_layout`` does;  each failing as it must (run record of
        and the derivative; the derivative's                found by the first keep-going build         release 1.5, section 2)
@@ -309,4 +310,44 @@ R8-8   ``--output-sync=line`` held each          low       The streams run witho
        sign-off run's and proof set's output
        to its end, so the build's timeline
        was wrong
+=====  ========================================  ========  ==========================================  ==========================================
+
+11 Framing repair
+=================
+
+The findings below were made in the working build of the framing repair
+(run record "Framing repair"). R9-1 was found on the RTL, the others by the
+build's own checks, its sign-off runs and CI on a clean clone.
+
+=====  ========================================  ========  ==========================================  ==========================================
+Item   Finding                                   Severity  Fix                                         Cover
+=====  ========================================  ========  ==========================================  ==========================================
+R9-1   The command stream's CTU number counted   high      A header counts as a new CTU only where no  ``core_reset`` run: ten pulses of ``rst_n``
+       every header, also one that abandons an             group is open; one that abandons a group    after abandoned groups of 0 and N-1
+       incomplete group, so after ``rst_n``                takes its place in the count, the skip and  entries, streams level and skewed and a
+       alone each CTU was decided on a later               the pass decision; the interface, section   group open at the reset, failing before
+       CTU's SAD grids, one block per group                4, numbers the command stream by its        the fix on A0, A1 and the derivative
+       abandoned since ``ms_rst_n``                        groups                                      (testbench notes, sections 2 and 3)
+R9-2   The scan chains' cut after the clock      high      The tail is the input of the buffer         The derivative's equivalence in sign-off;
+       tree rewired the input of a buffer on               nearest the flop whose path to              its own scan shift of the routed netlist
+       the path to ``scan_out`` that also fed              ``scan_out`` feeds nothing else, with an    (run record "Framing repair", section 3)
+       functional loads, so three registers of             even number of inversions left out
+       the derivative took another register's
+       output
+R9-3   The scan shift of the routed netlist      medium    The routed and ECO shifts read the          The grade's ``scan-sim-final`` and
+       took the chains' lengths from the                   clock-tree stage's report                   ``eco-scan-sim``, with their faults
+       placement, although the clock-tree
+       stage cuts them again; it failed two
+       working chains of the 133 MHz grade
+R9-4   The A1 change found the A0 logic by       medium    Every net comes from register pins and      ``make a1-layers``, ``eco-a1-layers``,
+       synthesized net names, which a new                  from the structure of the register's next   ``a1-paths``; sign-off's frozen and
+       synthesis renumbers and repair inverts;             state; the nets that the change does not    equivalence checks of both A1
+       once moved to register pins, its routes             touch are kept from both routers while it
+       changed Via3 and Via4 cuts of nets far              routes
+       from the change
+R9-5   The placement's floorplan check counted   low       On the placement, a top-up spare flop with  ``make check-floorplan`` on the grade's
+       the spare flops that the top-up adds                an open scan input counts as waiting; the   and the derivative's placements (two and
+       after legalization, which join the                  final check holds every flop on the chains  one waiting), and every final floorplan
+       chains after the tree, as missing, and                                                          check
+       failed the grade's placement in CI
 =====  ========================================  ========  ==========================================  ==========================================

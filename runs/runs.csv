@@ -52,3 +52,10 @@ derivative_c20 run 2,2026-12-25,f604218,final views,0.69,3.99,,0.03,0,0,2402162,
 derivative_c20 run 3,2026-12-25,working tree at f604218 with trial settings,final views,0.49,4.01,,0.04,0,0,,"grid banks on their taps with their capture registers: banks 0 and 1 0.18 ns late, not kept"
 release 1.5 build 1,2026-12-25,bffe301 (clean clone),seven layouts and four ordinary sign-off runs,,,,,,0,,"layouts equal to 1.4's (DEF byte for byte, GDS dates aside); ordinary runs with the extra DRC rules 3307 to 3902 s, two at a time at 7 cores; stopped (run record of release 1.5)"
 release 1.5 build 2,2026-12-25,b1a0c36 (clean clone),seven layouts and four ordinary sign-off runs,,,,,,0,,"layouts equal to 1.4's (42 of 42 hashes); ordinary runs without the extra DRC rules 1355 to 1715 s; stopped (run record of release 1.5)"
+framing repair base,2026-12-25,fd22344 (working tree),sign-off,0.80,,0.00,0.037,0,0,1157467,"new layout with the framing repair; SIGNOFF OPEN 30 passed (mutants); unchanged by the later commits (run record Framing repair)"
+framing repair ECO,2026-12-25,fd22344 (working tree),sign-off,0.78,,0.00,0.037,0,0,1157467,"eco/eco.tcl on the new base, 31 cells moved; SIGNOFF OPEN 31 passed (mutants)"
+framing repair derivative try 1,2026-12-25,fd22344 (working tree),sign-off,0.68,,0.00,0.051,0,0,1290318,"SIGNOFF FAIL: equiv, rtl, gatesim, power, ir; scan tail rewired a shared buffer (run record Framing repair, section 3)"
+framing repair A1 try 1,2026-12-25,fd22344 (working tree),sign-off,,,,,0,0,,"A1 from queue_a_we's next state: SIGNOFF FAIL on frozen, Via3 and Via4 cuts of four nets (run record Framing repair, section 2)"
+framing repair derivative,2026-12-25,2d9b251 (working tree),sign-off,0.67,,0.00,0.051,0,0,1289255,"SIGNOFF PASS 31 passed; hold cells 1879; clock check on the tree's estimates 2.722 ns insertion"
+framing repair A1 and ECO A1,2026-12-25,2d9b251 (working tree),sign-off,0.80,,0.00,0.037,0,0,1157467,"three spares of cluster 16 on Metal1 to Metal3; SIGNOFF OPEN 31 passed (mutants) each; ECO A1 setup 0.78"
+framing repair 133 MHz,2026-12-25,2d9b251 (working tree),sign-off,0.16,,0.00,0.034,0,0,1162025,"base and ECO SIGNOFF OPEN 30 and 31 passed (mutants); hold cells 1589; power 55.25 mW"
