@@ -146,11 +146,29 @@ Run                           Commit   Time                Duration  Verdict
 ``partition_engine_133_eco``  2d9b251  00:10:51-00:36:00   1,509 s   SIGNOFF OPEN, 31 passed; open: mutants
 ============================  =======  ==================  ========  =====================================
 
-The derivative's release run (``signoff run --release``, ``make
-c20-release-run``) at commit 2960ff0, which records the figures above, ran
-from 00:37:52 to 01:07:17 (1,765 s) beside CI and gave SIGNOFF PASS with 32
-passed, its record check included (16 of 16 figures equal to
-``runs/signoff.csv``).
+The release runs (``signoff run --release``, ``make X-release-run``)
+followed in the working tree, the derivative's at commit 2960ff0, which
+records the figures above, and the others at 417c88f, whose later commits
+change no input of a sign-off run. They ran two at a time beside CI on a
+clean clone. Every record check found the figures of
+``runs/signoff.csv``.
+
+====================================  =================  ========  ========================================
+Run                                   Time               Duration  Verdict
+====================================  =================  ========  ========================================
+``release-partition_engine_c20``      00:37:52-01:07:17  1,765 s   SIGNOFF PASS, 32 passed
+``release-partition_engine``          01:09:25-01:33:59  1,474 s   SIGNOFF FAIL, 31 passed; failed: mutants
+``release-partition_engine_eco``      01:09:25-01:35:13  1,548 s   SIGNOFF FAIL, 32 passed; failed: mutants
+``release-partition_engine_a1``       01:34:11-02:01:11  1,620 s   SIGNOFF FAIL, 32 passed; failed: mutants
+``release-partition_engine_eco_a1``   01:35:17-02:01:37  1,580 s   SIGNOFF FAIL, 32 passed; failed: mutants
+``release-partition_engine_133``      02:01:26-02:26:31  1,505 s   SIGNOFF FAIL, 31 passed; failed: mutants
+``release-partition_engine_133_eco``  02:01:50-02:27:49  1,559 s   SIGNOFF FAIL, 32 passed; failed: mutants
+====================================  =================  ========  ========================================
+
+A release admits no open item, so the mutation check that the ordinary
+runs leave open fails the six 12-candidate release runs, as in release
+1.4. CI (``.ci/run`` with an empty HOME) on a clean clone of 417c88f passed
+all 36 steps from 01:09 to 02:06.
 
 The mutation check left the same five survivors as in release 1.4 (3, 12,
 19, 24 and 25) on the 12-candidate file sets, 25 of 30 caught and 19 of 20

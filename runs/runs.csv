@@ -59,3 +59,4 @@ framing repair A1 try 1,2026-12-25,fd22344 (working tree),sign-off,,,,,0,0,,"A1 
 framing repair derivative,2026-12-25,2d9b251 (working tree),sign-off,0.67,,0.00,0.051,0,0,1289255,"SIGNOFF PASS 31 passed; hold cells 1879; clock check on the tree's estimates 2.722 ns insertion"
 framing repair A1 and ECO A1,2026-12-25,2d9b251 (working tree),sign-off,0.80,,0.00,0.037,0,0,1157467,"three spares of cluster 16 on Metal1 to Metal3; SIGNOFF OPEN 31 passed (mutants) each; ECO A1 setup 0.78"
 framing repair 133 MHz,2026-12-25,2d9b251 (working tree),sign-off,0.16,,0.00,0.034,0,0,1162025,"base and ECO SIGNOFF OPEN 30 and 31 passed (mutants); hold cells 1589; power 55.25 mW"
+framing repair release runs,2026-12-26,2960ff0 and 417c88f (working tree),release sign-off,,,,,0,0,,"derivative SIGNOFF PASS 32 passed; six 12-candidate layouts SIGNOFF FAIL on mutants alone; every record check equal; CI 36 of 36 on a clean clone of 417c88f"
